@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, each working concrete cases through it. This table
+keeps each finding, its fix and the test or run that covers it. Findings R1 to
+R14 come from that review of the plan. Findings C1 to C4 come from a second
+reading of the plan against the requirements. Where a test has not been run
+yet, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A row's last block gives its final o[d] about 21 + d cycles after its
+       last key word. A row joining the same lane at that boundary writes
+       o[0] about 85 cycles later, so finishing the whole read-out first
+       leaves one cycle for 64 values.
+     - serious
+     - The hazard is per dimension. o[] is a ring and the read-out takes each
+       o[d] one pass after its last update, exactly when the joining row's
+       first update loads t_d. 1/l is ready before that pass.
+     - bench run ``test=r1r2``, at W = 4, 8 and 16
+   * - R2
+     - Eight decode rows retire together and eight queries must load from
+       single-port staging in 8 cycles. The stream stalls about 32 cycles,
+       and one-chunk rows fall to 889 scores per kcycle.
+     - serious
+     - Each lane has a next-query register, loaded during the chunk before
+       the join over a load path of its own.
+     - bench run ``test=r1r2`` (eight lanes, C = 1) and the workload figure
+   * - R3
+     - A masked tail key with a NaN value gives 0 x NaN. The next row's first
+       update with factor 0 keeps the NaN, and limit 0 returns the previous
+       row's o[].
+     - serious
+     - m and l are set at admission, the first unmasked block loads o[d] and
+       l by selection, masked products are forced to +0, and limit 0 returns
+       +0 outputs with a minus-infinity log-sum-exp and the ``empty`` flag.
+     - bench run ``test=r3r4``, model tests
+   * - R4
+     - With C = 8 and limit 257 chunk 8 never streams, the row never retires
+       and eight such rows hang the block.
+     - serious
+     - The limit is clamped to 32 x C at admission and the header carries
+       the ``clamped`` flag.
+     - bench run ``test=r3r4`` (limits 0, 1, 31, 32, 33, 32C, 32C + 1 and
+       65535)
+   * - R5
+     - Raising C mid-stream maps a chunk to a slot that is never released,
+       and a scale change mid-row gives a result that the model cannot
+       reproduce.
+     - serious
+     - ``CTX_CHUNKS`` and ``SCALE`` take writes only while idle, a busy write
+       is refused and flagged, and each row latches the scale at admission.
+     - bench run ``test=r5``
+   * - R6
+     - With synchronous-reset handshake outputs a beat is accepted at the
+       first edge in reset, and partners that keep running misframe rows,
+       fills and results after release.
+     - serious
+     - The raw reset gates each handshake output after its register. The
+       partners share ``rst_n`` and drop transfers in flight. Each reset's
+       minimum length is 4 ``cfg_clk`` cycles.
+     - bench run ``test=r6``, crossing check at sign-off (not run yet)
+   * - R7
+     - At W = 16 the value tree would sum dimensions d and d + 1 into one
+       o[d], and at W = 4 the factor would be applied twice.
+     - serious
+     - The value tree always spans one dimension of the block's eight keys.
+       W = 16 uses two trees, and W = 4 holds four products unaligned for a
+       cycle, so the result does not depend on W.
+     - bench built at W = 4, 8 and 16 against the model
+   * - R8
+     - The stock fakeram_256x64 model ORs a write into the old word, so a
+       refilled slot reads old OR new, and fakeram7_128x64 has no model.
+     - serious
+     - Overwriting models of both macros, used in RTL and netlist simulation
+       and named as macro models in the sign-off configurations.
+     - bench run ``test=r8``
+   * - R9
+     - Sixteen macros in one row make a spine of about 400 um against lane
+       rows of 330 um, an aspect ratio of 1.55.
+     - serious
+     - Two tiers of four key and value pairs, about 175 by 85 um.
+     - placement run of the top, floorplan check in CI
+   * - R10
+     - Counting only the top's cells over the core less lanes and SRAMs gives
+       about 17%, so the 53% target cannot be met.
+     - serious
+     - Top utilization is the top's cells and SRAMs over the core less the
+       lane partitions. Sign-off's own figure is recorded beside it.
+     - floorplan check on the placed top
+   * - R11
+     - At W = 4 peak throughput is 500 scores per kcycle, below the goal of
+       900.
+     - serious
+     - The goal holds for W = 8. Another W would restate it.
+     - workload figure at the chosen W
+   * - R12
+     - The spine carries about 60 mW in a small area, and with bumps 50 um
+       apart a 2.5% share reads 2.7 to 5.5%.
+     - minor
+     - The split is 0.5% in a lane and 2.5% at the top, with bumps over the
+       spine at 40 um or closer.
+     - IR runs at both levels (not run yet)
+   * - R13
+     - Release waits for the value pass and a fill takes 128 beats, so about
+       six chunks of DMA latency are hidden at W = 8, not seven.
+     - minor
+     - The plan states six chunks, and the workload's DMA latency stays
+       below that.
+     - bench run ``test=workload``, DMA latency stated in its guide
+   * - R14
+     - The cell ceilings of the limits are twice the estimates.
+     - minor
+     - Not changed. They are ceilings for the size check, and the planned
+       sizes remain 30,000 and 14,000.
+     - cell counts at first synthesis
+   * - C1
+     - With C = 4 every chunk stays resident, so after the host appends key
+       100 and sends a row with limit 101, the row uses stale tail bytes.
+       A new context of the same length fails the same way, and with C
+       above 8 owed fills of the old context are taken as new.
+     - serious
+     - A write to ``CTX_CHUNKS`` starts a context, even with the same value,
+       and only while idle. It discards owed fills, empties every slot and
+       requests the chunks again.
+     - bench run ``test=r5`` (context restarted after a tail change)
+   * - C2
+     - With the result port stalled, a row that joined on the boundary where
+       the old row ended runs its read-out a fixed time behind its updates
+       and overwrites the old result in the lane's buffer.
+     - serious
+     - The read-out waits while the output buffer is full, keeping o[], m
+       and l, and a new row joins that lane only when the buffer is empty at
+       the boundary or once the read-out has started.
+     - bench run ``test=stall``
+   * - C3
+     - The top's drop analysis sees only SRAM power, while the lanes draw
+       about 137 mW through the top's M7 to M9 grid.
+     - serious
+     - The top's analysis loads each lane's M6 supply pins with that lane's
+       power from the workload run, and the straps and bump sites are sized
+       for the total.
+     - IR run of the top (not run yet)
+   * - C4
+     - Scaling by 1/sqrt(64) and applying exp2 gives a base-2 softmax. A model
+       written from the same steps agrees with it, so every bit-exact test
+       passes on a wrong softmax, and the log-sum-exp is in base 2.
+     - serious
+     - The scale register holds log2(e)/sqrt(64) (its reset value) and the
+       log-sum-exp is ln 2 x (m + log2 l).
+     - ``model/check_softmax.py`` against a float64 softmax

@@ -175,8 +175,8 @@ Address  Name            Access  Content
 0x08     ``SCALE``       RW      FP32 scale (reset 0x3E38AA3B). A positive
                                  value with a biased exponent of 64 to 190 is
                                  taken while idle; others are refused
-0x0C     ``STATUS``      RW      [0] busy (RO): a row is staged, loaded or
-                                 active, or a result is waiting;
+0x0C     ``STATUS``      RW      [0] busy (RO): a row is loaded into a lane
+                                 or active, or a result is waiting;
                                  [1] refused (sticky, write 1 to clear);
                                  [2] ring ready: the context's first chunk is
                                  filled

@@ -254,11 +254,12 @@ Context start
 ~~~~~~~~~~~~~
 
 A write to ``CTX_CHUNKS`` starts a context, even with the same value. It is
-accepted only while the block is idle: no row staged, no next-query register
-loaded, no row active in a lane and no result waiting. The scheduler then
-discards every fill still owed for earlier requests, marks every slot empty and
-requests the new context's first ``min(C, 8)`` chunks. Rows wait in staging
-until the first chunk is filled. Because nothing is kept between contexts, the
+accepted only while the block is idle: no next-query register loaded, no row
+active in a lane and no result waiting. Rows in staging do not count, since
+they take the context only when they join. The scheduler then discards every
+fill still owed for earlier requests, marks every slot empty and requests the
+new context's first ``min(C, 8)`` chunks. Rows are loaded into lanes only
+while C is at least 1, and they join once the first chunk is filled. Because nothing is kept between contexts, the
 host starts the context again whenever it changes the keys or values in memory,
 for example after appending a key. A busy write is refused and sets the sticky
 ``refused`` bit of ``STATUS``. After reset C is 0 and no row joins.

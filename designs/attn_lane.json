@@ -1,0 +1,101 @@
+{
+  "top": "attn_lane",
+  "files": [
+    "rtl/attn_lane.v",
+    "rtl/lane_ctrl.v",
+    "rtl/qk_tree.v",
+    "rtl/score_acc.v",
+    "rtl/score_scale.v",
+    "rtl/softmax_exp.v",
+    "rtl/pv_tree.v",
+    "rtl/out_acc.v",
+    "rtl/lane_out.v",
+    "rtl/fp32_add.v",
+    "rtl/fp32_mul.v",
+    "rtl/fp32_reciprocal.v",
+    "rtl/leading_zero_count.v",
+    "rtl/carry_save_tree.v",
+    "rtl/exp2_evaluate.v",
+    "rtl/exp2_table.v",
+    "rtl/probability_round.v",
+    "rtl/block_sum.v",
+    "rtl/bf16_round.v",
+    "rtl/log_sum_exp.v",
+    "rtl/log2_table.v",
+    "rtl/clock_gate.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "attn_top_tb",
+    "files": [
+      "rtl/attn_top.v",
+      "rtl/cfg_regs.v",
+      "rtl/reset_sync.v",
+      "rtl/sync_2ff.v",
+      "rtl/skid_buffer.v",
+      "rtl/kv_fill.v",
+      "rtl/write_buffer.v",
+      "rtl/kv_buffer.v",
+      "rtl/sram_256x64.v",
+      "rtl/sram_128x64.v",
+      "rtl/row_stage.v",
+      "rtl/scheduler.v",
+      "rtl/feeder_tree.v",
+      "rtl/key_feeder.v",
+      "rtl/value_feeder.v",
+      "rtl/result_collect.v",
+      "tb/attn_top_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=r1r2",
+      "+test=r3r4",
+      "+test=r5",
+      "+test=r6",
+      "+test=r8",
+      "+test=stall",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/attn_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/attn_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_scores_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,134 @@
+Floorplan, clocking and power
+=============================
+
+Boreray-ATTN is hardened in two levels. The lane partition ``attn_lane`` is
+placed and routed once and placed eight times in the top ``attn_top``. This
+guide gives the floorplan, the clock and reset structure, the power grid and
+the sizes and margins behind them. Figures measured on a run name that run in
+``runs/``.
+
+Levels
+------
+
+=============  =======================================  ====================
+Level          Contents                                 Planned size
+=============  =======================================  ====================
+``attn_lane``  one row's score path, value path,        30,000 cells
+               output buffer and next-query register
+``attn_top``   fill, staging, scheduler, feeders,       14,000 cells,
+               result collection, registers             16 + 2 SRAMs
+=============  =======================================  ====================
+
+Lane floorplan
+--------------
+
+The lane is a near-square block whose signal pins all sit on its south edge,
+the pin edge, which faces the spine in the top. The broadcast inputs, the
+next-query load bus and the result outputs take most of the pins (about 350
+inputs and 135 outputs at W = 8), spread over M4 and M5 along that edge.
+
+Utilization is the lane's standard-cell area over its core, with a target of
+58%. The die follows from the synthesized cell area:
+``core_area = cell_area / 0.58``, with a core of aspect ratio near 1. Scan
+flops and clock gates are in from the first placement, so the utilization
+target already covers them.
+
+Top floorplan
+-------------
+
+Four lanes sit in a north row and four in a south row, with a horizontal spine
+between them. The lane's pin edge is its south edge. North lanes are placed
+N, so that edge faces the spine below them, and south lanes FS, which turns
+it to face the spine above them. Channels between neighbouring lanes are at
+most 10 um wide.
+
+The spine runs from the west edge to the east edge and holds, from west to
+east:
+
+* the fill, row input and chunk request ports with their registers,
+  ``kv_fill``, ``row_stage`` with the two staging macros, and the scheduler;
+* the key and value SRAMs in two tiers of four pairs. In each pair the key
+  macro is placed FN and the value macro N, so their pins face each other
+  across a channel that holds their write buffers, holding register bits and
+  hold buffers;
+* the broadcast root at the middle of the spine, and each lane's leaf
+  registers in front of that lane's pins;
+* ``result_collect`` and the result ports at the east end.
+
+The register port, the resets and both clocks enter on the south edge through
+the channel between the second and third south lanes.
+
+Top utilization is defined over the top's own region: the top's standard
+cells and SRAMs over the core less the eight lane partitions, with a target of
+53%. The lanes and the SRAMs fix most of the area, so edge margins, channels
+and the spine's logic regions are kept no larger than their wires, repeaters
+and pins need. Sign-off's own figure (cells, taps and macros over the whole
+core) is recorded beside it.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==================================================
+Clock          Period       Notes
+=============  ===========  ==================================================
+``clk``        1.111 ns     compute clock, every lane, SRAM and top datapath
+``cfg_clk``    4.0 ns       register port, asynchronous to ``clk``
+=============  ===========  ==================================================
+
+In mode ``func`` both clocks run at their periods with ``scan_en`` and
+``test_mode`` low. In mode ``shift`` both run at 10 ns with both high. The
+uncertainty is 33 ps for setup and 8 ps for hold in both modes.
+
+The clock enters at the south edge, rises to the middle of the spine and
+branches along it to the lanes, the SRAMs and the top's registers. Each lane
+has its own tree, and the top's tree is balanced against the lane's insertion
+delay from its timing view. Insertion delay is at most 595 ps to every flop
+and SRAM clock pin, with skew within 100 ps, both measured flat across the two
+levels. Clock gates sit only at the leaves, one for each register bank of 32
+flops or more.
+
+Each reset is released through a two-stage synchronizer in its own domain.
+The synchronized compute reset reaches the lanes through a register, so that
+it stays synchronous across the partition boundary.
+
+Port budgets
+------------
+
+========================  ============  ==============================
+Interface                 Clock         Budget (func)
+========================  ============  ==============================
+KV fill                   ``clk``       500 ps in, 500 ps out
+row input                 ``clk``       445 ps in, 445 ps out
+result                    ``clk``       555 ps in, 555 ps out
+chunk request             ``clk``       555 ps in, 555 ps out
+register port             ``cfg_clk``   1.6 ns each way
+scan and test ports       both          3.0 ns in ``shift``
+========================  ============  ==============================
+
+Every port is registered at the boundary, so no port path crosses the die.
+Port delays count from the mean clock arrival at the port registers.
+
+The lane's inputs are driven by leaf registers of the top's broadcast tree,
+placed in the spine in front of the lane's pins, and its outputs are read by
+the top's registers in the same place. The lane's own input and output
+registers sit next to its pins. Each lane port therefore gets 40% of the
+period outside the lane (444 ps), which covers the leaf register's
+clock-to-output, the wire across the channel and the lane's pin buffer, and
+leaves the rest of the period inside.
+
+Power and routing
+-----------------
+
+Lanes route signals on M1 to M6 and carry their grid up to M6, with supply
+pins on M6 straps. The top routes signals on M1 to M7. M7 also carries straps
+that join the lanes and the spine grid to a mesh on M8 and M9 fed from bump
+sites. Over the lanes the top routes only on M7.
+
+The static drop limit of 3% per rail is shared as 0.5% inside a lane and 2.5%
+at the top, because a lane fed over its M6 straps drops little while the top's
+grid carries the current of every lane as well as the spine's. The top's drop
+analysis loads each lane's M6 supply pins with that lane's power from the
+workload run, and SRAM power is taken as 3 mW per 256x64 macro and 2 mW per
+128x64 macro.
+
+At most 28% of the cells at each level are SLVT.

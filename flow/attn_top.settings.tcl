@@ -1,0 +1,30 @@
+# Top settings
+
+# Floorplan
+set utilization 0.53
+set max_aspect 1.3
+set lane_channel 5.0
+set pin_channel 10.0
+set die_margin 2.16
+set macro_pair_channel 12.0
+set leaf_band 8.0
+set staging_offset 20.0
+set macro_halo 1.0
+set lane_halo 1.0
+set pin_layers {M4 M5}
+
+# Routing and grid
+set min_layer M2
+set max_layer M7
+set supply_pin_layer M9
+
+# Scan chains: clock port, count, first scan port, order
+set scan_plan {
+  {clk 7 32 west_east}
+  {cfg_clk 1 39 west_east}
+}
+set asynchronous_ports {rst_n cfg_rst_n}
+
+# Placement
+set place_density 0.62
+set tap_distance 25

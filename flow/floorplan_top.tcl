@@ -1,0 +1,162 @@
+# Top floorplan
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/libraries.tcl
+source flow/attn_top.settings.tcl
+read_db $build/2_scan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Snap a length up to the placement grid
+proc snap {length step} {
+  return [expr {ceil($length / $step - 1e-9) * $step}]
+}
+
+# Find the macros by name
+set lanes {}
+set key_macros {}
+set value_macros {}
+set staging_macros {}
+set top_cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {lane\\?\[([0-9])\\?\]} $name -> index] && [$master getName] eq "attn_lane"} {
+    dict set lanes $index $inst
+  } elseif {[regexp {key_bank\\?\[([0-9])\\?\]} $name -> index]} {
+    dict set key_macros $index $inst
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[regexp {value_bank\\?\[([0-9])\\?\]} $name -> index]} {
+    dict set value_macros $index $inst
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getName] eq "fakeram7_128x64"} {
+    lappend staging_macros $inst
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set top_cell_area [expr {$top_cell_area + $area}]
+  }
+}
+if {[dict size $lanes] != 8 || [dict size $key_macros] != 8 || [dict size $value_macros] != 8 || [llength $staging_macros] != 2} {
+  utl::error FLW 20 "Expected 8 lanes, 8 key, 8 value and 2 staging macros."
+}
+
+# Read the macro sizes
+set lane_master [[dict get $lanes 0] getMaster]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set sram_master [[dict get $key_macros 0] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+set staging_master [[lindex $staging_macros 0] getMaster]
+set staging_width [ord::dbu_to_microns [$staging_master getWidth]]
+set staging_height [ord::dbu_to_microns [$staging_master getHeight]]
+
+# Place the lane columns. The channel between the second and third columns is
+# wider, because the south edge's pins enter the spine through it.
+set site_width 0.054
+set row_height 0.270
+set lane_pitch [expr {$lane_width + floor($lane_channel / $site_width + 1e-9) * $site_width}]
+set io_pitch [expr {$lane_width + floor($pin_channel / $site_width + 1e-9) * $site_width}]
+set lane_x [list $die_margin \
+  [expr {$die_margin + $lane_pitch}] \
+  [expr {$die_margin + $lane_pitch + $io_pitch}] \
+  [expr {$die_margin + 2 * $lane_pitch + $io_pitch}]]
+set die_width [snap [expr {[lindex $lane_x 3] + $lane_width + $die_margin}] $site_width]
+
+# Size the spine. It holds two tiers of key and value pairs with leaf bands
+# above and below, and grows if the top's cells and SRAMs need more room at
+# the target utilization.
+set pair_width [expr {2 * $sram_width + $macro_pair_channel}]
+set tier_length [expr {4 * $pair_width + 3 * 2 * $macro_halo}]
+set block_height [expr {2 * $sram_height + 2 * $macro_halo}]
+set needed_area [expr {($top_cell_area + $sram_area) / $utilization}]
+set channel_area [expr {2 * $lane_height * $pin_channel}]
+set spine_height [expr {max($block_height + 2 * $leaf_band, ($needed_area - $channel_area) / ($die_width - 2 * $die_margin))}]
+set spine_height [snap $spine_height $row_height]
+set die_height [snap [expr {2 * $die_margin + 2 * $lane_height + $spine_height}] $row_height]
+set spine_bottom [expr {$die_margin + $lane_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+puts [format "floorplan: lanes %.3f x %.3f um, spine %.3f um, die %.3f x %.3f um, aspect %.3f" \
+  $lane_width $lane_height $spine_height $die_width $die_height [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]
+
+# Make the die, rows and tracks
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place the lanes: north lanes upright and south lanes mirrored, so that
+# every lane's pin edge faces the spine
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $lane_x $column]
+  place_inst -name [[dict get $lanes $column] getName] -location [list $x $spine_top] -orientation R0 -status FIRM
+  place_inst -name [[dict get $lanes [expr {$column + 4}]] getName] -location [list $x $die_margin] -orientation MX -status FIRM
+}
+
+# Place the key and value pairs in two tiers at the middle of the spine.
+# Key macro j is mirrored to face value macro j across the pair's pin channel.
+set tier_x [snap [expr {($die_width - $tier_length) / 2}] $site_width]
+set block_y [snap [expr {$spine_bottom + ($spine_height - $block_height) / 2}] $row_height]
+for {set pair 0} {$pair < 8} {incr pair} {
+  set column [expr {$pair % 4}]
+  set tier [expr {$pair / 4}]
+  set x [expr {$tier_x + $column * ($pair_width + 2 * $macro_halo)}]
+  set y [expr {$block_y + (1 - $tier) * ($sram_height + 2 * $macro_halo)}]
+  place_inst -name [[dict get $key_macros $pair] getName] -location [list $x $y] -orientation MY -status FIRM
+  place_inst -name [[dict get $value_macros $pair] getName] -location [list [expr {$x + $sram_width + $macro_pair_channel}] $y] -orientation R0 -status FIRM
+}
+
+# Place the row staging macros in the west part of the spine, facing east
+set staging_x [snap [expr {$die_margin + $staging_offset}] $site_width]
+set staging_y [expr {$spine_bottom + ($spine_height - 2 * $staging_height - 2 * $macro_halo) / 2}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging_macros] {
+  place_inst -name [$inst getName] -location [list $staging_x [snap $staging_y $row_height]] -orientation MY -status FIRM
+  set staging_y [expr {$staging_y + $staging_height + 2 * $macro_halo}]
+}
+
+# Cut rows around the macros and insert well taps and end caps
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Keep cells out of the lane rows, except in the channel that carries the
+# south edge's pins into the spine
+set channel_left [expr {[lindex $lane_x 1] + $lane_width + $lane_halo}]
+set channel_right [expr {[lindex $lane_x 2] - $lane_halo}]
+set dbu [$db getDbuPerMicron]
+foreach box [list \
+  [list 0 $spine_top $die_width $die_height] \
+  [list 0 0 $channel_left $spine_bottom] \
+  [list $channel_right 0 $die_width $spine_bottom]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# Keep cells out of a halo around every lane and SRAM
+foreach inst [concat [dict values $lanes] [dict values $key_macros] [dict values $value_macros] $staging_macros] {
+  set box [$inst getBBox]
+  set halo [expr {round(([[$inst getMaster] getName] eq "attn_lane" ? $lane_halo : $macro_halo) * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Put the ports on their edges: fill, row input, chunk request and scan
+# inputs west, results and scan outputs east, both within the spine; the
+# register port, clocks, resets and test controls south, inside the channel
+set spine_range [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
+set channel_range [format "%.3f-%.3f" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
+set_io_pin_constraint -pin_names [get_ports {fill_* row_* req_* scan_in[*]}] -region left:$spine_range
+set_io_pin_constraint -pin_names [get_ports {res_* scan_out[*]}] -region right:$spine_range
+set_io_pin_constraint -pin_names [get_ports {cfg_* clk rst_n scan_en test_mode}] -region bottom:$channel_range
+place_pins \
+  -hor_layers [lindex $pin_layers 0] \
+  -ver_layers [lindex $pin_layers 1] \
+  -min_distance 1 \
+  -min_distance_in_tracks
+
+write_db $build/3_floorplan.odb

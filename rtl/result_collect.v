@@ -1,0 +1,103 @@
+// Round-robin result collector
+
+module result_collect (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             test_enable,
+
+  input  wire [7:0]       lane_result_valid,
+  input  wire [8*128-1:0] lane_result_data,
+  input  wire [7:0]       lane_result_last,
+  output reg  [7:0]       lane_result_ready,
+
+  output wire             res_valid,
+  input  wire             res_ready,
+  output wire [127:0]     res_data,
+
+  output wire             result_sent,
+  output wire             collect_busy
+);
+
+  reg       serving;
+  reg [2:0] grant;
+  reg [2:0] last_served;
+
+  // Take the granted lane's beat
+  wire         beat_fire = |(lane_result_valid & lane_result_ready);
+  wire [127:0] beat_data = lane_result_data[128 * grant +: 128];
+  wire         beat_last = lane_result_last[grant];
+  wire         result_end = beat_fire & beat_last;
+
+  // Pick the next lane after the one served last
+  wire [7:0] candidates = lane_result_valid & ~(result_end ? (8'd1 << grant) : 8'd0);
+  wire [2:0] search_base = result_end ? grant : last_served;
+  reg  [2:0] next_lane;
+  reg        next_found;
+  integer k;
+  reg [2:0] probe;
+  always @(*) begin
+    next_lane = 3'd0;
+    next_found = 1'b0;
+    for (k = 8; k >= 1; k = k - 1) begin
+      probe = search_base + k[2:0];
+      if (candidates[probe]) begin
+        next_lane = probe;
+        next_found = 1'b1;
+      end
+    end
+  end
+
+  wire       keep_serving = serving & ~result_end;
+  wire       serving_next = keep_serving | next_found;
+  wire [2:0] grant_next = keep_serving ? grant : next_lane;
+
+  wire        port_ready_next;
+  wire        port_out_valid;
+  wire [128:0] port_out_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      serving <= 1'b0;
+      grant <= 3'd0;
+      last_served <= 3'd7;
+    end else begin
+      serving <= serving_next;
+      grant <= grant_next;
+      if (result_end)
+        last_served <= grant;
+    end
+  end
+
+  // Raise ready only where a beat can enter the port buffer next cycle
+  integer n;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane_result_ready <= 8'd0;
+    end else begin
+      for (n = 0; n < 8; n = n + 1)
+        lane_result_ready[n] <= serving_next & (grant_next == n[2:0]) & port_ready_next;
+    end
+  end
+
+  skid_buffer #(
+    .WIDTH (129)
+  ) u_skid (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .accept_enable (1'b1),
+    .in_valid      (beat_fire),
+    .in_ready      (),
+    .in_ready_next (port_ready_next),
+    .in_data       ({beat_last, beat_data}),
+    .out_valid     (port_out_valid),
+    .out_ready     (res_ready),
+    .out_data      (port_out_data)
+  );
+
+  assign res_valid = port_out_valid;
+  assign res_data = port_out_data[127:0];
+  assign result_sent = port_out_valid & res_ready & port_out_data[128];
+  assign collect_busy = serving | port_out_valid | (|lane_result_valid);
+
+endmodule

@@ -1,0 +1,21 @@
+// Row staging SRAM wrapper
+
+module sram_128x64 (
+  input  wire        clk,
+  input  wire        chip_enable,
+  input  wire        write_enable,
+  input  wire [6:0]  address,
+  input  wire [63:0] write_data,
+  output wire [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

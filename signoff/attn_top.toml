@@ -1,0 +1,43 @@
+# Sign-off of the top level
+include = "signoff/attn_top.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/attn_top/synth.v"
+odb = "build/attn_top/final.odb"
+gds = "build/attn_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/attn_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/attn_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "attn_lane"
+lef = "build/attn_lane/views/attn_lane.lef"
+gds = "build/attn_lane/final.gds"
+lib = { slow = "build/attn_lane/views/attn_lane_ss.lib", fast = "build/attn_lane/views/attn_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-stage synchronizer in each domain"

@@ -1,0 +1,1488 @@
+// Boreray-ATTN top-level testbench
+
+`timescale 1ns/1ps
+`include "attn_params.vh"
+
+module attn_top_tb;
+
+  localparam int WIDTH = `ATTN_LANE_WIDTH;
+  localparam int CHUNK_CYCLES = 2048 / WIDTH;
+  localparam int SCAN_CHAINS = `ATTN_SCAN_CHAINS;
+  localparam int MAX_CONTEXT_BEATS = 16 * 128;
+  localparam int MAX_ROWS = 64;
+  localparam int MAX_EXPECT_WORDS = 4096;
+
+  localparam logic [31:0] ID_VALUE = 32'h41545401;
+  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(`ATTN_VALUE_OFFSET), 8'd8, 8'(WIDTH)};
+  localparam logic [31:0] SCALE_RESET = 32'h3E38AA3B;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CHUNKS = 8'h04;
+  localparam logic [7:0] ADDRESS_SCALE = 8'h08;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam logic [7:0] ADDRESS_CONFIG = 8'h10;
+  localparam logic [7:0] ADDRESS_RESULTS = 8'h14;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_REFUSED = 1;
+  localparam int STATUS_RING_READY = 2;
+
+  // Ports
+  logic clk;
+  logic cfg_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic fill_valid;
+  wire fill_ready;
+  logic [255:0] fill_data;
+  logic row_valid;
+  wire row_ready;
+  logic [127:0] row_data;
+  wire res_valid;
+  logic res_ready;
+  wire [127:0] res_data;
+  wire req_valid;
+  logic req_ready;
+  wire [31:0] req_data;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  attn_top dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_data(row_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state, random numbers and error reporting
+
+  string test_name;
+  int seed;
+  int errors;
+  bit bench_live;
+  longint cycle;
+  int unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    if (errors <= 40) begin
+      $display("ERROR test=%s time=%0.3f ns cycle=%0d: %s", test_name, $realtime, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("tb: %s", message);
+  endfunction
+
+  // Clocks
+
+  real period_ns;
+  longint clk_period_ps;
+  longint clk_low_ps;
+  longint cfg_phase_ps;
+  localparam longint CFG_PERIOD_PS = 4000;
+
+  task automatic run_clk();
+    forever begin
+      #(real'(clk_low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(clk_period_ps - clk_low_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_cfg_clk();
+    #(real'(cfg_phase_ps) / 1000.0);
+    forever begin
+      cfg_clk = 1'b1;
+      #(real'(CFG_PERIOD_PS / 2) / 1000.0);
+      cfg_clk = 1'b0;
+      #(real'(CFG_PERIOD_PS / 2) / 1000.0);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Find whether a time lies within 2 ps of an edge of either clock
+  function automatic bit near_edge(longint time_ps);
+    longint phase;
+    phase = time_ps % clk_period_ps;
+    if (phase <= 2 || phase >= clk_period_ps - 2) return 1;
+    if (phase >= clk_low_ps - 2 && phase <= clk_low_ps + 2) return 1;
+    if (time_ps >= cfg_phase_ps - 2) begin
+      phase = (time_ps - cfg_phase_ps + CFG_PERIOD_PS) % (CFG_PERIOD_PS / 2);
+      if (phase <= 2 || phase >= CFG_PERIOD_PS / 2 - 2) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Move an asynchronous event off the clock edges, so no race decides it
+  task automatic avoid_edges();
+    while (near_edge(longint'($realtime * 1000.0 + 0.5))) begin
+      #0.003;
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Test data
+
+  logic [255:0] dma_memory [0:MAX_CONTEXT_BEATS-1];
+  logic [127:0] row_words [0:5*MAX_ROWS-1];
+  logic [127:0] expect_words [0:MAX_EXPECT_WORDS-1];
+  logic [31:0] setup_words [0:7];
+
+  string set_name;
+  int set_chunks;
+  logic [31:0] set_scale;
+  int set_rows;
+  int row_limit [MAX_ROWS];
+  int row_effective [MAX_ROWS];
+  int row_entries [MAX_ROWS];
+  int row_offset [MAX_ROWS];
+
+  // Load one case set of tests/cases and its context
+  task automatic load_set(string name);
+    int entries;
+    int context_number;
+    set_name = name;
+    $readmemh({"tests/cases/", name, "_setup.hex"}, setup_words);
+    set_chunks = int'(setup_words[0]);
+    set_scale = setup_words[1];
+    set_rows = int'(setup_words[2]);
+    context_number = int'(setup_words[4]);
+    if (set_rows > MAX_ROWS || 9 * setup_words[3] > MAX_EXPECT_WORDS || set_chunks > 16) begin
+      fail($sformatf("case set %s is larger than the bench's tables", name));
+      return;
+    end
+    $readmemh({"tests/cases/", name, "_rows.hex"}, row_words);
+    $readmemh($sformatf("tests/cases/%s_w%0d.hex", name, WIDTH), expect_words);
+
+    // Load or change the context in the DMA memory
+    if (context_number == 0) begin
+      $readmemh("tests/cases/context_main.hex", dma_memory);
+    end
+    if (context_number == 1) begin
+      $readmemh("tests/cases/context_tail.hex", dma_memory);
+    end
+    if (context_number == 2) begin
+      $readmemh("tests/cases/context_patch.hex", dma_memory, 3 * 128, 4 * 128 - 1);
+    end
+
+    // Index the expected entries of every row
+    entries = 0;
+    for (int row = 0; row < set_rows; row++) begin
+      row_limit[row] = int'(row_words[5 * row][31:16]);
+      row_effective[row] = (row_limit[row] < 32 * set_chunks) ? row_limit[row] : 32 * set_chunks;
+      row_entries[row] = (row_effective[row] == 0) ? 1 : (row_effective[row] + 31) / 32;
+      row_offset[row] = entries;
+      entries = entries + row_entries[row];
+    end
+    if (entries != int'(setup_words[3])) begin
+      fail($sformatf("case set %s: %0d expected entries indexed, file says %0d", name, entries, setup_words[3]));
+    end
+    note($sformatf("set %s: C = %0d, scale 0x%08x, %0d rows", name, set_chunks, set_scale, set_rows));
+  endtask
+
+  // Rows in flight
+
+  int pending_row [int];
+  int tag_count;
+  int tag_base;
+  int row_queue [$];
+  longint results_received;
+  longint results_since_reset;
+  longint result_cycles [$];
+  int result_scores [$];
+  int join_count [16];
+
+  // Queue a row with a fresh tag
+  function automatic int send_row(int row);
+    int tag;
+    tag_count = tag_count + 1;
+    tag = (tag_count * 40503 + tag_base) & 32'hFFFF;
+    while (pending_row.exists(tag)) begin
+      tag_count = tag_count + 1;
+      tag = (tag_count * 40503 + tag_base) & 32'hFFFF;
+    end
+    pending_row[tag] = row;
+    row_queue.push_back((tag << 16) | row);
+    return tag;
+  endfunction
+
+  task automatic send_rows(int first, int count);
+    int tag;
+    for (int row = first; row < first + count; row++) begin
+      tag = send_row(row);
+    end
+  endtask
+
+  // Drop every row on a compute reset
+  always @(negedge rst_n) begin
+    if (bench_live) begin
+      pending_row.delete();
+      results_since_reset = 0;
+    end
+  end
+
+  // Row source
+
+  int row_gap_percent;
+  bit row_busy;
+  int row_current;
+  int row_tag;
+  int row_beat;
+  longint row_stall_cycles;
+
+  function automatic logic [127:0] row_word(int row, int beat, int tag);
+    logic [127:0] word;
+    word = row_words[5 * row + beat];
+    if (beat == 0) begin
+      word[15:0] = 16'(tag);
+    end
+    return word;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+      row_busy = 1'b0;
+      row_beat = 0;
+      row_queue.delete();
+    end else if (bench_live) begin
+
+      // Count the beat that moved
+      if (row_valid && row_ready) begin
+        row_beat = row_beat + 1;
+        if (row_beat == 5) begin
+          row_busy = 1'b0;
+        end
+      end
+
+      // Hold a refused beat, else offer the next one
+      if (row_valid && !row_ready) begin
+        row_stall_cycles = row_stall_cycles + 1;
+      end else begin
+        if (!row_busy && row_queue.size() > 0) begin
+          row_tag = row_queue[0] >> 16;
+          row_current = row_queue[0] & 32'hFFFF;
+          row_queue.pop_front();
+          row_busy = 1'b1;
+          row_beat = 0;
+        end
+        if (row_busy && !chance(row_gap_percent)) begin
+          row_valid <= 1'b1;
+          row_data <= row_word(row_current, row_beat, row_tag);
+        end else begin
+          row_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // DMA model
+
+  // The first beat of a chunk is offered dma_latency cycles after its
+  // request is taken, or right after the previous chunk's last beat.
+  int dma_latency;
+  int fill_gap_percent;
+  int req_ready_percent;
+  int dma_chunks;
+  longint dma_requests;
+  longint chunks_filled;
+  int owed_chunk [$];
+  longint owed_due [$];
+  int fill_beat;
+  int fill_stall;
+  longint fill_stall_cycles;
+  bit req_was_stalled;
+  logic [31:0] req_last_data;
+
+  // Expect the request sequence of a new context
+  function automatic void dma_context_start(int chunks);
+    dma_chunks = chunks;
+    dma_requests = 0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    dma_chunks = 0;
+    dma_requests = 0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      req_ready <= 1'b0;
+      owed_chunk.delete();
+      owed_due.delete();
+      fill_beat = 0;
+      fill_stall = 0;
+      req_was_stalled = 1'b0;
+    end else if (bench_live) begin
+
+      // Check a held request
+      if (req_was_stalled && (!req_valid || req_data != req_last_data)) begin
+        fail($sformatf("req_valid or req_data changed while stalled (valid %0d, data %0d, was %0d)",
+                       req_valid, req_data, req_last_data));
+      end
+      req_was_stalled = req_valid && !req_ready;
+      req_last_data = req_data;
+
+      // Take a request and check the stream order
+      if (req_valid && req_ready) begin
+        if (dma_chunks == 0) begin
+          fail($sformatf("chunk request %0d without a context", req_data));
+        end else if (longint'(req_data) != dma_requests % longint'(dma_chunks)) begin
+          fail($sformatf("chunk request %0d, expected %0d (request %0d of C = %0d)",
+                         req_data, dma_requests % longint'(dma_chunks), dma_requests, dma_chunks));
+        end else if (dma_chunks <= 8 && dma_requests >= longint'(dma_chunks)) begin
+          fail($sformatf("chunk request %0d beyond the %0d resident chunks", req_data, dma_chunks));
+        end
+        dma_requests = dma_requests + 1;
+        owed_chunk.push_back((req_data < 16) ? int'(req_data) : 0);
+        owed_due.push_back(cycle + longint'(dma_latency));
+      end
+
+      // Count the fill beat that moved
+      if (fill_valid && fill_ready) begin
+        fill_beat = fill_beat + 1;
+        if (fill_beat == 128) begin
+          owed_chunk.pop_front();
+          owed_due.pop_front();
+          fill_beat = 0;
+          chunks_filled = chunks_filled + 1;
+        end
+      end
+
+      // Hold a refused beat, else offer the next one
+      if (fill_valid && !fill_ready) begin
+        fill_stall = fill_stall + 1;
+        fill_stall_cycles = fill_stall_cycles + 1;
+        if (fill_stall == 3) begin
+          fail("fill_ready low for 3 cycles while a requested chunk is offered");
+        end
+      end else begin
+        fill_stall = 0;
+        if (owed_chunk.size() > 0 && cycle >= owed_due[0] && !chance(fill_gap_percent)) begin
+          fill_valid <= 1'b1;
+          fill_data <= dma_memory[128 * owed_chunk[0] + fill_beat];
+        end else begin
+          fill_valid <= 1'b0;
+        end
+      end
+      req_ready <= chance(req_ready_percent);
+    end
+  end
+
+  // Result sink
+
+  int res_ready_percent;
+  bit res_hold;
+  int result_beat;
+  logic [127:0] result_words [0:8];
+  bit res_was_stalled;
+  logic [127:0] res_last_data;
+  int ready_run;
+  longint res_beats;
+  int result_mismatches;
+
+  // Compare one result with the model's beats for its tag and join chunk
+  function automatic void check_result();
+    int tag;
+    int join_chunk;
+    int row;
+    int entry;
+    int base;
+    logic [127:0] expected;
+    bit bad;
+    tag = int'(result_words[0][15:0]);
+    join_chunk = int'(result_words[0][31:16]);
+    if (!pending_row.exists(tag)) begin
+      fail($sformatf("result with unexpected tag 0x%04x, header %032x", tag, result_words[0]));
+      return;
+    end
+    row = pending_row[tag];
+    pending_row.delete(tag);
+    results_received = results_received + 1;
+    results_since_reset = results_since_reset + 1;
+    result_cycles.push_back(cycle);
+    result_scores.push_back(row_effective[row]);
+    if (join_chunk >= set_chunks) begin
+      fail($sformatf("tag 0x%04x row %0d: join chunk %0d is not below C = %0d",
+                     tag, row, join_chunk, set_chunks));
+      return;
+    end
+    join_count[join_chunk] = join_count[join_chunk] + 1;
+    entry = (join_chunk < row_entries[row]) ? join_chunk : 0;
+    base = 9 * (row_offset[row] + entry);
+    bad = 1'b0;
+    for (int beat = 0; beat < 9; beat++) begin
+      expected = expect_words[base + beat];
+      if (beat == 0) begin
+        expected[15:0] = 16'(tag);
+        expected[31:16] = 16'(join_chunk);
+      end
+      if (result_words[beat] !== expected) begin
+        bad = 1'b1;
+        fail($sformatf("set %s tag 0x%04x row %0d limit %0d join chunk %0d beat %0d: expected %032x, got %032x",
+                       set_name, tag, row, row_limit[row], join_chunk, beat, expected, result_words[beat]));
+      end
+    end
+    if (bad) begin
+      result_mismatches = result_mismatches + 1;
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_ready <= 1'b0;
+      result_beat = 0;
+      res_was_stalled = 1'b0;
+      ready_run = 0;
+    end else if (bench_live) begin
+
+      // Check a held result beat
+      if (res_was_stalled && (!res_valid || res_data !== res_last_data)) begin
+        fail("res_valid or res_data changed while res_ready was low");
+      end
+
+      // Check that a result's beats follow each other
+      if (result_beat > 0 && ready_run >= 16 && !res_valid) begin
+        fail($sformatf("gap after beat %0d of a result with res_ready held high", result_beat - 1));
+      end
+
+      // Take a beat
+      if (res_valid && res_ready) begin
+        result_words[result_beat] = res_data;
+        result_beat = result_beat + 1;
+        res_beats = res_beats + 1;
+        if (result_beat == 9) begin
+          check_result();
+          result_beat = 0;
+        end
+      end
+      res_was_stalled = res_valid && !res_ready;
+      res_last_data = res_data;
+      ready_run = res_ready ? ready_run + 1 : 0;
+      res_ready <= !res_hold && chance(res_ready_percent);
+    end
+  end
+
+  // Reset checks
+
+  int edges_after_release;
+
+  function automatic void check_compute_outputs_low(string when);
+    if (fill_ready || row_ready || res_valid || req_valid) begin
+      fail($sformatf("handshake output high %s (fill_ready %0d row_ready %0d res_valid %0d req_valid %0d)",
+                     when, fill_ready, row_ready, res_valid, req_valid));
+    end
+  endfunction
+
+  // Check the outputs fall with the reset, not at a clock edge
+  always @(negedge rst_n) begin
+    if (bench_live) begin
+      #0.001;
+      check_compute_outputs_low("1 ps after rst_n fell");
+    end
+  end
+
+  always @(negedge cfg_rst_n) begin
+    if (bench_live) begin
+      #0.001;
+      if (cfg_ack) begin
+        fail("cfg_ack high 1 ps after cfg_rst_n fell");
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    edges_after_release = 0;
+  end
+
+  // Check every edge in reset and the first two after release
+  always @(posedge clk) begin
+    if (bench_live && !rst_n) begin
+      check_compute_outputs_low("in reset");
+    end
+    if (bench_live && rst_n && edges_after_release < 2) begin
+      edges_after_release = edges_after_release + 1;
+      check_compute_outputs_low($sformatf("at edge %0d after rst_n rose", edges_after_release));
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (bench_live && !cfg_rst_n && cfg_ack) begin
+      fail("cfg_ack high in reset");
+    end
+  end
+
+  // Register host
+
+  // The host is reset with cfg_rst_n and drops its request
+  always @(negedge cfg_rst_n) begin
+    cfg_req <= 1'b0;
+  end
+
+  bit host_request;
+  bit host_write;
+  logic [7:0] host_address;
+  logic [31:0] host_data;
+  logic [31:0] host_read_data;
+  bit host_done;
+
+  // Serve four-phase accesses one at a time; done is 0 when cfg_rst_n cut one short
+  initial begin : host_server
+    int waited;
+    host_request = 1'b0;
+    forever begin
+      wait (host_request);
+      host_done = 1'b0;
+      host_read_data = 32'd0;
+
+      // Set the access, then raise the request once reset and ack are low
+      cfg_write <= host_write;
+      cfg_addr <= host_address;
+      cfg_wdata <= host_data;
+      @(posedge cfg_clk);
+      waited = 0;
+      while ((!cfg_rst_n || cfg_ack) && waited < 400) begin
+        @(posedge cfg_clk);
+        waited = waited + 1;
+      end
+      if (waited == 400) begin
+        fail($sformatf("cfg_ack stays high before an access to 0x%02x", host_address));
+      end else begin
+        cfg_req <= 1'b1;
+
+        // Wait for the acknowledge
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          waited = waited + 1;
+        end while (cfg_rst_n && !cfg_ack && waited < 400);
+        if (cfg_rst_n && !cfg_ack) begin
+          fail($sformatf("no cfg_ack for a %s of 0x%02x", host_write ? "write" : "read", host_address));
+          cfg_req <= 1'b0;
+        end
+        if (cfg_rst_n && cfg_ack) begin
+          host_read_data = cfg_rdata;
+          cfg_req <= 1'b0;
+
+          // Wait for the acknowledge to fall
+          waited = 0;
+          do begin
+            @(posedge cfg_clk);
+            waited = waited + 1;
+          end while (cfg_rst_n && cfg_ack && waited < 400);
+          if (cfg_rst_n && cfg_ack) begin
+            fail($sformatf("cfg_ack stays high after the request of 0x%02x fell", host_address));
+          end
+          host_done = 1'b1;
+        end
+      end
+      host_request = 1'b0;
+    end
+  end
+
+  // Hand one access to the host and wait for it
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    while (host_request) begin
+      @(posedge cfg_clk);
+    end
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_request = 1'b1;
+    wait (!host_request);
+    read_data = host_read_data;
+    done = host_done;
+  endtask
+
+  // The simulator copies a task into every place that calls it, so the
+  // longer sequences run in service processes and callers hand them arguments.
+
+  localparam int REGISTER_READ = 0;
+  localparam int REGISTER_WRITE = 1;
+  localparam int REGISTER_EXPECT = 2;
+
+  bit register_busy;
+  int register_command;
+  logic [7:0] register_address;
+  logic [31:0] register_value;
+  logic [31:0] register_mask;
+  string register_text;
+  logic [31:0] register_result;
+
+  // Serve reads, writes and checked reads
+  initial begin : register_service
+    logic [31:0] data;
+    bit done;
+    register_busy = 1'b0;
+    forever begin
+      wait (register_busy);
+      if (register_command == REGISTER_WRITE) begin
+        cfg_access(1'b1, register_address, register_value, data, done);
+        if (!done) begin
+          fail($sformatf("write of 0x%02x not completed", register_address));
+        end
+      end else begin
+        cfg_access(1'b0, register_address, 32'd0, data, done);
+        if (!done) begin
+          fail($sformatf("read of 0x%02x not completed", register_address));
+        end
+        register_result = data;
+        if (register_command == REGISTER_EXPECT && (data & register_mask) !== (register_value & register_mask)) begin
+          fail($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x (mask 0x%08x)",
+                         register_text, register_address, data, register_value, register_mask));
+        end
+      end
+      register_busy = 1'b0;
+    end
+  end
+
+  task automatic register_call(int command, logic [7:0] address, logic [31:0] value, logic [31:0] mask,
+                               string text, output logic [31:0] result);
+    while (register_busy) begin
+      @(posedge cfg_clk);
+    end
+    register_command = command;
+    register_address = address;
+    register_value = value;
+    register_mask = mask;
+    register_text = text;
+    register_busy = 1'b1;
+    wait (!register_busy);
+    result = register_result;
+  endtask
+
+  task automatic cfg_read(input logic [7:0] address, output logic [31:0] data);
+    register_call(REGISTER_READ, address, 32'd0, 32'd0, "", data);
+  endtask
+
+  task automatic cfg_write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_call(REGISTER_WRITE, address, data, 32'd0, "", unused);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] unused;
+    register_call(REGISTER_EXPECT, address, value, mask, what, unused);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    cfg_read(ADDRESS_STATUS, status);
+  endtask
+
+  task automatic clear_refused();
+    cfg_write_register(ADDRESS_STATUS, 32'h2);
+  endtask
+
+  // Check ID and CONFIG
+  task automatic check_identity();
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    expect_register(ADDRESS_CONFIG, CONFIG_VALUE, 32'hFFFFFFFF, "CONFIG");
+  endtask
+
+  localparam int STEP_LOAD = 0;
+  localparam int STEP_START = 1;
+  localparam int STEP_RING_READY = 2;
+  localparam int STEP_RESULTS = 3;
+  localparam int STEP_IDLE = 4;
+  localparam int STEP_RUN_SET = 5;
+
+  bit step_busy;
+  int step_command;
+  string step_text;
+  int step_number;
+  logic [31:0] step_value;
+
+  // Start a context while idle and check that it was taken
+  task automatic start_context_step(int chunks, logic [31:0] scale);
+    clear_refused();
+    cfg_write_register(ADDRESS_SCALE, scale);
+    dma_context_start(chunks);
+    cfg_write_register(ADDRESS_CHUNKS, 32'(chunks));
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h2, "context start taken");
+    expect_register(ADDRESS_CHUNKS, 32'(chunks), 32'hFFF, "CTX_CHUNKS after start");
+    expect_register(ADDRESS_SCALE, scale, 32'hFFFFFFFF, "SCALE after start");
+  endtask
+
+  task automatic wait_ring_ready_step();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls = polls + 1;
+    end while (!status[STATUS_RING_READY] && polls < 500);
+    if (!status[STATUS_RING_READY]) begin
+      fail("STATUS.ring ready never rose");
+    end
+  endtask
+
+  // Wait until every queued row has its result
+  task automatic wait_results_step(int limit_cycles, string what);
+    longint start;
+    int shown;
+    start = cycle;
+    while (pending_row.num() > 0 && cycle - start < longint'(limit_cycles)) begin
+      @(posedge clk);
+    end
+    if (pending_row.num() > 0) begin
+      fail($sformatf("%s: %0d results missing after %0d cycles", what, pending_row.num(), limit_cycles));
+      shown = 0;
+      foreach (pending_row[tag]) begin
+        if (shown < 8) begin
+          note($sformatf("  missing tag 0x%04x row %0d limit %0d", tag, pending_row[tag], row_limit[pending_row[tag]]));
+        end
+        shown = shown + 1;
+      end
+      pending_row.delete();
+    end
+  endtask
+
+  task automatic wait_idle_step(string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls = polls + 1;
+    end while (status[STATUS_BUSY] && polls < 200);
+    if (status[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS.busy stays set", what));
+    end
+  endtask
+
+  // Serve the longer sequences
+  initial begin : step_service
+    step_busy = 1'b0;
+    forever begin
+      wait (step_busy);
+      case (step_command)
+        STEP_LOAD: load_set(step_text);
+        STEP_START: start_context_step(step_number, step_value);
+        STEP_RING_READY: wait_ring_ready_step();
+        STEP_RESULTS: wait_results_step(step_number, step_text);
+        STEP_IDLE: wait_idle_step(step_text);
+        default: begin
+          load_set(step_text);
+          start_context_step(set_chunks, set_scale);
+          send_rows(0, set_rows);
+          wait_results_step(step_number * set_chunks * CHUNK_CYCLES + 20000, step_text);
+          wait_idle_step(step_text);
+        end
+      endcase
+      step_busy = 1'b0;
+    end
+  end
+
+  task automatic step_call(int command, string text, int number, logic [31:0] value);
+    while (step_busy) begin
+      @(posedge clk);
+    end
+    step_command = command;
+    step_text = text;
+    step_number = number;
+    step_value = value;
+    step_busy = 1'b1;
+    wait (!step_busy);
+  endtask
+
+  task automatic use_set(string name);
+    step_call(STEP_LOAD, name, 0, 32'd0);
+  endtask
+
+  task automatic start_context(int chunks, logic [31:0] scale);
+    step_call(STEP_START, "", chunks, scale);
+  endtask
+
+  task automatic wait_ring_ready();
+    step_call(STEP_RING_READY, "", 0, 32'd0);
+  endtask
+
+  task automatic wait_results(int limit_cycles, string what);
+    step_call(STEP_RESULTS, what, limit_cycles, 32'd0);
+  endtask
+
+  task automatic wait_idle(string what);
+    step_call(STEP_IDLE, what, 0, 32'd0);
+  endtask
+
+  // Run every row of a case set on a new context, allowing chunk_periods
+  task automatic run_set(string name, int chunk_periods);
+    step_call(STEP_RUN_SET, name, chunk_periods, 32'd0);
+  endtask
+
+  int latency_override;
+  int fill_gap_override;
+
+  // Pick the traffic settings of a phase, unless the run's options fix them
+  task automatic traffic(int latency, int fill_gap, int req_ready_chance, int row_gap, int res_ready_chance);
+    dma_latency = (latency_override >= 0) ? latency_override : latency;
+    fill_gap_percent = (fill_gap_override >= 0) ? fill_gap_override : fill_gap;
+    req_ready_percent = req_ready_chance;
+    row_gap_percent = row_gap;
+    res_ready_percent = res_ready_chance;
+    res_hold = 1'b0;
+  endtask
+
+  // Resets
+
+  localparam int RESET_COMPUTE = 0;
+  localparam int RESET_CONFIG = 1;
+  localparam int RESET_BOTH = 2;
+
+  bit req_at_release;
+  int sweep_in_flight;
+  int sweep_done_before;
+
+  function automatic string reset_kind_name(int kind);
+    if (kind == RESET_COMPUTE) return "rst_n";
+    if (kind == RESET_CONFIG) return "cfg_rst_n";
+    return "rst_n and cfg_rst_n";
+  endfunction
+
+  // Pulse one or both resets, asynchronously, for length_ns
+  task automatic pulse_reset(int kind, real length_ns);
+    avoid_edges();
+    if (kind != RESET_CONFIG) rst_n = 1'b0;
+    if (kind != RESET_COMPUTE) cfg_rst_n = 1'b0;
+    #(length_ns);
+    avoid_edges();
+    req_at_release = cfg_req;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Tests
+
+  // Keep all eight lanes busy on a 12-chunk context and measure throughput
+  task automatic test_workload();
+    int passes;
+    longint window;
+    longint scores;
+    int first;
+    traffic(4 * CHUNK_CYCLES, 0, 100, 0, 100);
+    note($sformatf("workload: DMA latency %0d cycles, fill gaps %0d%%, res_ready high", dma_latency, fill_gap_percent));
+    use_set("workload");
+    start_context(set_chunks, set_scale);
+
+    // Send rows that end at chunks 0 to 7, then full-context rows
+    passes = (20000 + set_chunks * CHUNK_CYCLES - 1) / (set_chunks * CHUNK_CYCLES) + 1;
+    send_rows(0, 8);
+    for (int index = 0; index < 8 * passes; index++) begin
+      int tag;
+      tag = send_row(8 + index % (set_rows - 8));
+    end
+    wait_results(40 * passes * set_chunks * CHUNK_CYCLES + 20000, "workload");
+
+    // Measure from the end of the first eight rows to the last result
+    first = 7;
+    if (result_cycles.size() == 8 + 8 * passes) begin
+      window = result_cycles[result_cycles.size() - 1] - result_cycles[first];
+      scores = 0;
+      for (int index = first + 1; index < result_cycles.size(); index++) begin
+        scores = scores + longint'(result_scores[index]);
+      end
+      note($sformatf("workload: %0d rows, %0d unmasked scores in %0d cycles", 8 + 8 * passes, scores, window));
+      if (window < 20000) begin
+        fail($sformatf("measured window of %0d cycles is below 20000", window));
+      end
+      $display("FIGURE scores_per_kcycle %0d", (scores * 1000) / window);
+      $display("FIGURE cycles %0d", window);
+    end else begin
+      fail($sformatf("workload: %0d results, expected %0d", result_cycles.size(), 8 + 8 * passes));
+    end
+    wait_idle("workload");
+  endtask
+
+  // R1 rows through one lane and busy lanes, R2 eight lanes at one boundary
+  task automatic test_r1r2();
+    int base;
+    longint interval;
+    longint stalls;
+
+    // Pace rows so that each joins lane 0 as the previous one retires
+    traffic(200, 0, 100, 0, 100);
+    use_set("r1a");
+    start_context(set_chunks, set_scale);
+    wait_ring_ready();
+    for (int row = 0; row < set_rows; row++) begin
+      int tag;
+      tag = send_row(row);
+      wait_cycles(set_chunks * CHUNK_CYCLES);
+    end
+    wait_results(20 * set_chunks * CHUNK_CYCLES, "r1a");
+    wait_idle("r1a");
+
+    // Run forty rows of mixed limits through eight busy lanes
+    traffic(CHUNK_CYCLES, 20, 90, 10, 70);
+    run_set("r1b", 200);
+
+    // Change all eight rows at every boundary of a one-chunk context
+    traffic(100, 0, 100, 0, 100);
+    use_set("r2");
+    start_context(set_chunks, set_scale);
+    base = result_cycles.size();
+    stalls = row_stall_cycles;
+    send_rows(0, set_rows);
+    wait_results(20 * set_rows * CHUNK_CYCLES, "r2");
+    wait_idle("r2");
+    if (row_stall_cycles == stalls) begin
+      fail("r2: row input never held back by a full staging buffer");
+    end
+    note($sformatf("r2: row input held back for %0d cycles", row_stall_cycles - stalls));
+    // Check the wave period only where eight results can leave within a chunk
+    if (`ATTN_VALUE_OFFSET + 2 * (512 / WIDTH) + 80 > CHUNK_CYCLES) begin
+      note("r2: wave period not checked, eight results take longer than a chunk period to leave");
+    end else if (result_cycles.size() == base + set_rows) begin
+      interval = result_cycles[base + 40] - result_cycles[base + 8];
+      if (interval != 4 * CHUNK_CYCLES) begin
+        fail($sformatf("r2: four waves of eight rows took %0d cycles, expected %0d (no pause at a boundary)",
+                       interval, 4 * CHUNK_CYCLES));
+      end else begin
+        note($sformatf("r2: one wave of eight rows every %0d cycles", interval / 4));
+      end
+    end
+  endtask
+
+  // R3 NaN and random bytes in the tail, R4 limits
+  task automatic test_r3r4();
+    int order [$];
+    int paced [$];
+
+    // Send rows one at a time, each into the free lane 0
+    traffic(300, 0, 100, 0, 100);
+    use_set("r3");
+    start_context(set_chunks, set_scale);
+    order = '{0, 2, 1, 2, 3, 1, 5, 4, 0, 6, 7, 11, 8, 9, 2, 10};
+    foreach (order[index]) begin
+      int tag;
+      tag = send_row(order[index]);
+      wait_results(10 * set_chunks * CHUNK_CYCLES + 2000, "r3 one at a time");
+    end
+
+    // Pace two-chunk rows so each joins as the previous one retires
+    paced = '{1, 2, 4, 0, 1, 3, 1, 11};
+    foreach (paced[index]) begin
+      int tag;
+      tag = send_row(paced[index]);
+      wait_cycles(set_chunks * CHUNK_CYCLES);
+    end
+    wait_results(20 * set_chunks * CHUNK_CYCLES, "r3 paced");
+
+    // Send every row at once
+    traffic(300, 20, 100, 20, 60);
+    send_rows(0, set_rows);
+    wait_results(40 * set_chunks * CHUNK_CYCLES + 5000, "r3 burst");
+    wait_idle("r3");
+
+    // Limits around chunk and context edges
+    traffic(2 * CHUNK_CYCLES, 30, 70, 30, 60);
+    run_set("r4", 100);
+  endtask
+
+  // R5 register writes while busy and idle, context restart after a tail change
+  task automatic test_r5();
+    logic [31:0] status;
+    logic [31:0] refused_scales [$];
+    int refused_chunks [$];
+    int sent;
+
+    // Check reset values, read-only and unused addresses
+    traffic(400, 10, 100, 0, 100);
+    check_identity();
+    expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFFFFFFF, "CTX_CHUNKS reset value");
+    expect_register(ADDRESS_SCALE, SCALE_RESET, 32'hFFFFFFFF, "SCALE reset value");
+    expect_register(ADDRESS_STATUS, 32'd0, 32'hFFFFFFFF, "STATUS reset value");
+    expect_register(ADDRESS_RESULTS, 32'd0, 32'hFFFFFFFF, "RESULTS reset value");
+    expect_register(8'h18, 32'd0, 32'hFFFFFFFF, "unused address 0x18");
+    expect_register(8'hFC, 32'd0, 32'hFFFFFFFF, "unused address 0xFC");
+    cfg_write_register(ADDRESS_ID, 32'h0);
+    cfg_write_register(ADDRESS_CONFIG, 32'hFFFFFFFF);
+    cfg_write_register(ADDRESS_RESULTS, 32'h12345678);
+    cfg_write_register(8'h18, 32'hFFFFFFFF);
+    check_identity();
+    expect_register(ADDRESS_RESULTS, 32'd0, 32'hFFFFFFFF, "RESULTS after a write");
+    expect_register(8'h18, 32'd0, 32'hFFFFFFFF, "unused address after a write");
+    expect_register(ADDRESS_STATUS, 32'd0, 32'hFFFFFFFF, "STATUS after read-only writes");
+
+    // Refuse context lengths and scales out of range while idle
+    refused_chunks = '{0, 2049, 4095};
+    foreach (refused_chunks[index]) begin
+      cfg_write_register(ADDRESS_CHUNKS, 32'(refused_chunks[index]));
+      expect_register(ADDRESS_STATUS, 32'h2, 32'h2, $sformatf("CTX_CHUNKS %0d refused", refused_chunks[index]));
+      expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFF, "CTX_CHUNKS after a refused write");
+      clear_refused();
+      expect_register(ADDRESS_STATUS, 32'h0, 32'h2, "STATUS.refused cleared");
+    end
+    refused_scales = '{32'h00000000, 32'hBE000000, 32'h1FFFFFFF, 32'h5F800000, 32'h7FC00000,
+                       32'h7F800000, 32'h00400000, 32'h80000000};
+    foreach (refused_scales[index]) begin
+      cfg_write_register(ADDRESS_SCALE, refused_scales[index]);
+      expect_register(ADDRESS_STATUS, 32'h2, 32'h2, $sformatf("SCALE 0x%08x refused", refused_scales[index]));
+      expect_register(ADDRESS_SCALE, SCALE_RESET, 32'hFFFFFFFF, "SCALE after a refused write");
+      clear_refused();
+    end
+
+    // Take the edge scales while idle
+    cfg_write_register(ADDRESS_SCALE, 32'h20000000);
+    expect_register(ADDRESS_SCALE, 32'h20000000, 32'hFFFFFFFF, "SCALE 2^-63 taken");
+    cfg_write_register(ADDRESS_SCALE, 32'h5F7FFFFF);
+    expect_register(ADDRESS_SCALE, 32'h5F7FFFFF, 32'hFFFFFFFF, "largest SCALE taken");
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h2, "edge scales not refused");
+
+    // Start the first context and send rows before the ring is ready
+    use_set("r5a");
+    cfg_write_register(ADDRESS_SCALE, set_scale);
+    dma_context_start(set_chunks);
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    read_status(status);
+    if (status[STATUS_RING_READY] || status[STATUS_REFUSED]) begin
+      fail($sformatf("STATUS 0x%08x right after a context start, expected ring not ready and not refused", status));
+    end
+    send_rows(0, set_rows);
+    wait_ring_ready();
+
+    // Refuse context and scale writes while rows are active
+    read_status(status);
+    if (!status[STATUS_BUSY]) begin
+      fail("STATUS.busy clear while rows are active");
+    end
+    cfg_write_register(ADDRESS_CHUNKS, 32'd6);
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    cfg_write_register(ADDRESS_SCALE, 32'h3F800000);
+    expect_register(ADDRESS_STATUS, 32'h3, 32'h3, "busy writes refused");
+    expect_register(ADDRESS_CHUNKS, 32'(set_chunks), 32'hFFF, "CTX_CHUNKS after busy writes");
+    expect_register(ADDRESS_SCALE, set_scale, 32'hFFFFFFFF, "SCALE after a busy write");
+    clear_refused();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h2, "STATUS.refused cleared while busy");
+    wait_results(60 * set_chunks * CHUNK_CYCLES + 10000, "r5a");
+    wait_idle("r5a");
+
+    // Refuse a context start while a finished result waits
+    res_hold = 1'b1;
+    sent = send_row(0);
+    wait_cycles((set_chunks + 4) * CHUNK_CYCLES + 500);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h1, "busy while a result waits");
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    expect_register(ADDRESS_STATUS, 32'h2, 32'h2, "context start refused while a result waits");
+    res_hold = 1'b0;
+    wait_results(10 * CHUNK_CYCLES, "r5a held result");
+    clear_refused();
+    wait_idle("r5a held result");
+    expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS count");
+
+    // Change key 100 in memory and start the context again with a new scale
+    use_set("r5b");
+    cfg_write_register(ADDRESS_SCALE, set_scale);
+    expect_register(ADDRESS_SCALE, set_scale, 32'hFFFFFFFF, "SCALE taken while idle");
+    dma_context_start(set_chunks);
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    read_status(status);
+    if (status[STATUS_RING_READY] || status[STATUS_REFUSED]) begin
+      fail($sformatf("STATUS 0x%08x right after a restart of the same length, expected empty ring and not refused", status));
+    end
+    send_rows(0, set_rows);
+    wait_results(60 * set_chunks * CHUNK_CYCLES + 10000, "r5b");
+    wait_idle("r5b");
+    expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS count");
+  endtask
+
+  // One reset across a SCALE write, started offset_ns after cfg_req rose
+  task automatic reset_sweep_step(int kind, real offset_ns, logic [31:0] old_value, logic [31:0] value);
+    logic [31:0] data;
+    bit done;
+    cfg_write_register(ADDRESS_SCALE, old_value);
+    fork
+      begin
+        logic [31:0] unused;
+        cfg_access(1'b1, ADDRESS_SCALE, value, unused, done);
+      end
+      begin
+        wait (cfg_req === 1'b1);
+        #(offset_ns);
+        pulse_reset(kind, 16.0);
+      end
+    join
+
+    // Read back in the first cycle after release, or after the access
+    cfg_read(ADDRESS_SCALE, data);
+    if (kind == RESET_COMPUTE && req_at_release) sweep_in_flight = sweep_in_flight + 1;
+    if (kind == RESET_COMPUTE && !req_at_release) sweep_done_before = sweep_done_before + 1;
+    if (kind == RESET_COMPUTE && req_at_release && data !== value) begin
+      fail($sformatf("rst_n %0.3f ns into a SCALE write: write in flight at release not performed (0x%08x)", offset_ns, data));
+    end
+    if (kind == RESET_COMPUTE && !req_at_release && data !== SCALE_RESET) begin
+      fail($sformatf("rst_n %0.3f ns into a SCALE write done before release: SCALE 0x%08x, expected reset value", offset_ns, data));
+    end
+    if (kind == RESET_CONFIG && data !== value && data !== old_value) begin
+      fail($sformatf("cfg_rst_n %0.3f ns into a SCALE write: SCALE 0x%08x, neither old nor new", offset_ns, data));
+    end
+    if (kind == RESET_BOTH && data !== SCALE_RESET) begin
+      fail($sformatf("both resets %0.3f ns into a SCALE write: SCALE 0x%08x, expected reset value", offset_ns, data));
+    end
+    if (kind != RESET_CONFIG) begin
+      expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFFFFFFF, "CTX_CHUNKS after reset");
+      expect_register(ADDRESS_STATUS, 32'd0, 32'hFFFFFFFF, "STATUS after reset");
+      expect_register(ADDRESS_RESULTS, 32'd0, 32'hFFFFFFFF, "RESULTS after reset");
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, "ID after reset");
+  endtask
+
+  bit reader_stop;
+  bit reader_running;
+
+  // Read registers back to back, so an access is in flight at any reset
+  task automatic register_reader();
+    logic [31:0] data;
+    logic [7:0] address;
+    bit done;
+    int index;
+    reader_running = 1'b1;
+    index = 0;
+    while (!reader_stop) begin
+      address = (index % 3 == 0) ? ADDRESS_ID : (index % 3 == 1) ? ADDRESS_CONFIG : ADDRESS_STATUS;
+      cfg_access(1'b0, address, 32'd0, data, done);
+      if (done && address == ADDRESS_ID && data !== ID_VALUE) begin
+        fail($sformatf("ID reads 0x%08x during resets", data));
+      end
+      if (done && address == ADDRESS_CONFIG && data !== CONFIG_VALUE) begin
+        fail($sformatf("CONFIG reads 0x%08x during resets", data));
+      end
+      index = index + 1;
+    end
+    reader_running = 1'b0;
+  endtask
+
+  // One reset in mid-traffic, then a clean run of the rows
+  task automatic reset_traffic_step(int kind, int trigger, real length_ns);
+    int wait_count;
+    string trigger_name;
+    start_context(set_chunks, set_scale);
+    send_rows(0, set_rows);
+    reader_stop = 1'b0;
+    fork
+      register_reader();
+    join_none
+
+    // Wait for a transfer in flight on the chosen port
+    wait_count = 0;
+    if (trigger == 0 || trigger == 3) begin
+      wait_cycles(random_range(100, 3 * CHUNK_CYCLES));
+    end
+    while (wait_count < 20000) begin
+      if (trigger == 0 && result_beat >= 2 && result_beat <= 7) break;
+      if (trigger == 1 && fill_beat >= 10 && fill_beat <= 120 && fill_valid) break;
+      if (trigger == 2 && row_beat >= 1 && row_beat <= 3 && row_valid) break;
+      if (trigger == 3) break;
+      @(posedge clk);
+      wait_count = wait_count + 1;
+    end
+    trigger_name = (trigger == 0) ? "mid-result" : (trigger == 1) ? "mid-fill" : (trigger == 2) ? "mid-row" : "random time";
+    if (wait_count == 20000) begin
+      fail($sformatf("no %s transfer to reset in", trigger_name));
+    end
+    #(real'(random_range(0, 1000)) / 1000.0);
+    note($sformatf("r6: %s for %0.3f ns at %s, %0d results pending", reset_kind_name(kind), length_ns,
+                   trigger_name, pending_row.num()));
+    pulse_reset(kind, length_ns);
+
+    // Let the reader run into the first cycles after release
+    wait_cycles(40);
+    reader_stop = 1'b1;
+    wait (!reader_running);
+
+    // The compute reset clears everything, cfg_rst_n alone nothing of it
+    if (kind != RESET_CONFIG) begin
+      expect_register(ADDRESS_SCALE, SCALE_RESET, 32'hFFFFFFFF, "SCALE after rst_n");
+      expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFFFFFFF, "CTX_CHUNKS after rst_n");
+      expect_register(ADDRESS_STATUS, 32'd0, 32'hFFFFFFFF, "STATUS after rst_n");
+      expect_register(ADDRESS_RESULTS, 32'd0, 32'hFFFFFFFF, "RESULTS after rst_n");
+      wait_cycles(200);
+      if (pending_row.num() != 0) begin
+        fail("rows pending after rst_n");
+      end
+      start_context(set_chunks, set_scale);
+      send_rows(0, 8);
+    end else begin
+      expect_register(ADDRESS_CHUNKS, 32'(set_chunks), 32'hFFFFFFFF, "CTX_CHUNKS after cfg_rst_n");
+    end
+    wait_results(80 * set_chunks * CHUNK_CYCLES + 10000, "r6 after reset");
+    wait_idle("r6 after reset");
+    expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS after reset and rows");
+    expect_register(ADDRESS_SCALE, set_scale, 32'hFFFFFFFF, "SCALE after reset and rows");
+  endtask
+
+  // R6 resets across register accesses and in mid-traffic
+  task automatic test_r6();
+    logic [31:0] value;
+    int kinds [$];
+    int triggers [$];
+    real length;
+    sweep_in_flight = 0;
+    sweep_done_before = 0;
+    traffic(150, 20, 90, 20, 70);
+    use_set("r6");
+
+    // Sweep each reset across every cycle of a SCALE write
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 29; step++) begin
+        value = 32'h3F000000 + 32'(step << 12);
+        reset_sweep_step(kind, 0.7 + 1.37 * step, 32'h3E99999A, value);
+      end
+      note($sformatf("r6: %s swept across 29 points of a register write", reset_kind_name(kind)));
+      if (kind == RESET_COMPUTE) begin
+        note($sformatf("r6: %0d writes in flight at release, %0d done before", sweep_in_flight, sweep_done_before));
+      end
+    end
+
+    // Reset in mid-traffic, at the minimum length or longer
+    kinds = '{RESET_COMPUTE, RESET_COMPUTE, RESET_COMPUTE, RESET_CONFIG, RESET_CONFIG, RESET_BOTH, RESET_BOTH};
+    triggers = '{0, 1, 2, 3, 0, 0, 1};
+    for (int index = 0; index < kinds.size(); index++) begin
+      length = (index % 2 == 0) ? 16.0 : 16.0 + real'(random_range(0, 30000)) / 1000.0;
+      reset_traffic_step(kinds[index], triggers[index], length);
+    end
+  endtask
+
+  // R8 refill of every slot, reuse of every staging slot, pauses for late fills
+  task automatic test_r8();
+    longint filled;
+    filled = chunks_filled;
+    traffic(3 * CHUNK_CYCLES, 25, 80, 10, 80);
+    run_set("r8a", 400);
+    note($sformatf("r8a: %0d chunks filled for C = %0d, %0d rows", chunks_filled - filled, set_chunks, set_rows));
+    if (chunks_filled - filled < 24) begin
+      fail($sformatf("r8a: %0d chunks filled, fewer than three fills of every slot", chunks_filled - filled));
+    end
+
+    // Make fills late so the stream pauses at boundaries
+    traffic(9 * CHUNK_CYCLES, 10, 50, 0, 90);
+    run_set("r8b", 400);
+  endtask
+
+  // Stalled result port while lanes finish
+  task automatic test_stall();
+    longint beats;
+    int hold_cycles;
+    traffic(200, 10, 100, 0, 100);
+    use_set("stall");
+    start_context(set_chunks, set_scale);
+    hold_cycles = 6 * set_chunks * CHUNK_CYCLES + 500;
+
+    // Hold res_ready low while every lane finishes
+    res_hold = 1'b1;
+    send_rows(0, set_rows);
+    beats = res_beats;
+    wait_cycles(hold_cycles);
+    if (res_beats != beats) begin
+      fail("result beats moved while res_ready was low");
+    end
+    note($sformatf("stall: res_ready low for %0d cycles, %0d results pending", hold_cycles, pending_row.num()));
+    res_hold = 1'b0;
+    res_ready_percent = 50;
+
+    // Stall again in mid-stream
+    wait_cycles(2 * CHUNK_CYCLES);
+    res_hold = 1'b1;
+    wait_cycles(700);
+    res_hold = 1'b0;
+    res_ready_percent = 100;
+    wait_results(80 * set_chunks * CHUNK_CYCLES + 20000, "stall");
+    wait_idle("stall");
+  endtask
+
+  // Mixed traffic with random limits and gaps
+  task automatic test_mixed();
+    traffic(2 * CHUNK_CYCLES, 30, 60, 30, 50);
+    run_set("mixed", 200);
+  endtask
+
+  // Main sequence
+
+  longint watchdog_cycles;
+
+  task automatic finish_bench();
+    string joins;
+    joins = "";
+    for (int chunk = 0; chunk < 16; chunk++) begin
+      if (join_count[chunk] > 0) begin
+        joins = {joins, $sformatf(" %0d:%0d", chunk, join_count[chunk])};
+      end
+    end
+    $display("tb: results by join chunk%s", joins);
+    $display("tb: %0d results checked, %0d mismatched, %0d chunks filled",
+             results_received, result_mismatches, chunks_filled);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s, %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    row_valid = 1'b0;
+    row_data = '0;
+    res_ready = 1'b0;
+    req_ready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = 8'd0;
+    cfg_wdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    bench_live = 1'b0;
+    cycle = 0;
+    errors = 0;
+    tag_count = 0;
+    results_received = 0;
+    results_since_reset = 0;
+    result_mismatches = 0;
+    row_stall_cycles = 0;
+    fill_stall_cycles = 0;
+    chunks_filled = 0;
+    res_beats = 0;
+    dma_chunks = 0;
+    dma_requests = 0;
+    reader_stop = 1'b0;
+    reader_running = 1'b0;
+    edges_after_release = 2;
+    latency_override = -1;
+    fill_gap_override = -1;
+    for (int chunk = 0; chunk < 16; chunk++) begin
+      join_count[chunk] = 0;
+    end
+    traffic(100, 0, 100, 0, 100);
+
+    // Read the run's options
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if (!$value$plusargs("cfg_phase_ps=%d", cfg_phase_ps)) cfg_phase_ps = 1370;
+    if (!$value$plusargs("dma_latency=%d", latency_override)) latency_override = -1;
+    if (!$value$plusargs("fill_gap=%d", fill_gap_override)) fill_gap_override = -1;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) random_state = 1;
+    tag_base = random_range(0, 65535);
+    clk_period_ps = longint'(period_ns * 1000.0);
+    clk_low_ps = clk_period_ps / 2;
+    note($sformatf("test %s, seed %0d, W = %0d, clk %0d ps, cfg_clk 4000 ps from %0d ps",
+                   test_name, seed, WIDTH, clk_period_ps, cfg_phase_ps));
+
+    // Start clocks and the watchdog
+    fork
+      run_clk();
+      run_cfg_clk();
+    join_none
+    watchdog_cycles = 40000 + 720000 / WIDTH;
+    fork
+      begin
+        wait (cycle >= watchdog_cycles);
+        fail($sformatf("watchdog: run exceeds %0d cycles", watchdog_cycles));
+        finish_bench();
+      end
+    join_none
+
+    // Reset both domains, at the minimum length in the reset test
+    #2.3;
+    bench_live = 1'b1;
+    rst_n = 1'b0;
+    #3.1;
+    cfg_rst_n = 1'b0;
+    if (test_name == "r6") begin
+      #13.0;
+      avoid_edges();
+      rst_n = 1'b1;
+      #5.3;
+      avoid_edges();
+      cfg_rst_n = 1'b1;
+    end else begin
+      #40.0;
+      avoid_edges();
+      rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
+    check_identity();
+
+    // Run the test
+    case (test_name)
+      "workload": test_workload();
+      "r1r2": test_r1r2();
+      "r3r4": test_r3r4();
+      "r5": test_r5();
+      "r6": test_r6();
+      "r8": test_r8();
+      "stall": test_stall();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (pending_row.num() != 0) begin
+      fail($sformatf("%0d rows without results at the end", pending_row.num()));
+    end
+    finish_bench();
+  end
+
+endmodule

@@ -225,7 +225,7 @@ Port                       Direction  Description
 ``key_chunk_start``        in         first beat of a chunk
 ``key_index[15:0]``        in         context index of the key (chunk x 32 +
                                       key)
-``join``                   in         with ``key_chunk_start``: the row in the
+``join_row``               in         with ``key_chunk_start``: the row in the
                                       next-query register joins here
 ``value_valid``            in         a value beat is present
 ``value_first``            in         first beat of a value pass

@@ -17,7 +17,7 @@ module attn_lane (
   input  wire                                  key_last,
   input  wire                                  key_chunk_start,
   input  wire [15:0]                           key_index,
-  input  wire                                  \join ,
+  input  wire                                  join_row,
 
   // Value stream
   input  wire                                  value_valid,
@@ -84,7 +84,7 @@ module attn_lane (
     .key_last(key_last),
     .key_chunk_start(key_chunk_start),
     .key_index(key_index),
-    .join_row(\join ),
+    .join_row(join_row),
     .value_valid(value_valid),
     .value_first(value_first),
     .value_data(value_data),

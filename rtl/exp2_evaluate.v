@@ -41,7 +41,7 @@ module exp2_evaluate (
     one_zero <= (exponent >= 8'd133);
   end
 
-  // Form 32 x base + 31 - slope x remainder; its top bits are the value
+  // Form 32 x base + 31 - slope x remainder, whose top bits are the value
   wire [7*22-1:0] rows;
 
   genvar k;

@@ -51,7 +51,7 @@ module kv_fill (
   wire port_fire = fill_valid & port_ready;
   wire accept_enable = request_sent | (~owed_zero & ~(owed_one & port_fire));
 
-  // Register the port; the write stage drains a beat every cycle, so the
+  // Register the port. The write stage drains a beat every cycle, so a
   // second skid entry could never fill and is left out.
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -192,7 +192,8 @@ module lane_ctrl (
     end
   end
 
-  // Clamp the next row's limit ahead of its join
+  // Clamp the next row's limit ahead of its join. C is static while a next
+  // query is loaded, so these settle long before the join beat.
   wire [16:0] context_keys = {context_chunks_q, 5'd0};
   reg  [16:0] next_effective_limit;
   reg         next_clamped;

@@ -118,7 +118,7 @@ module out_acc (
       rotation_count <= 8'd0;
       rotation_multiplier <= start_readout ? reciprocal : blk_factor;
     end
-    else begin
+    else if (rotation_active) begin
       rotation_count <= rotation_count + 8'd1;
     end
   end
@@ -224,8 +224,8 @@ module out_acc (
         end
       end
       else begin : writable
-        localparam integer LANE = slot % TREES;
-        localparam [2:0] OFFSET = (64 + LANE - slot) / TREES;
+        localparam integer HEAD = slot % TREES;
+        localparam [2:0] OFFSET = (64 + HEAD - slot) / TREES;
 
         wire hit = write_back & (write_offset == OFFSET);
         wire slot_clock;
@@ -238,7 +238,7 @@ module out_acc (
         );
 
         always @(posedge slot_clock) begin
-          value <= hit ? sum[32*LANE +: 32] : shifted;
+          value <= hit ? sum[32*HEAD +: 32] : shifted;
         end
       end
 

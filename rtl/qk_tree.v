@@ -95,7 +95,7 @@ module qk_tree (
   end
 
   // Align each product to the largest exponent with 8 guard bits, and
-  // invert negative terms; the tree adds the count of inverted terms.
+  // invert negative terms. The tree adds the count of inverted terms.
   wire [21*W-1:0] term;
 
   generate

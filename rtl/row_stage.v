@@ -12,6 +12,7 @@ module row_stage (
   input  wire [7:0]     lane_next_loaded,
   input  wire [7:0]     lane_row_active,
   input  wire [7:0]     lane_last_chunk,
+  input  wire           context_running,
 
   output wire [7:0]     lane_load_valid,
   output wire [8*3-1:0] lane_load_word,
@@ -103,7 +104,8 @@ module row_stage (
   end
 
   wire queue_push = write_go & last_word;
-  wire load_start = ~loading & (queue_count != 5'd0) & (|eligible);
+  // Load rows into lanes only once a context has been started
+  wire load_start = context_running & ~loading & (queue_count != 5'd0) & (|eligible);
   wire read_go = loading & ~write_go;
   wire load_done = read_go & (load_word == 3'd4);
 
@@ -274,6 +276,7 @@ module row_stage (
   endgenerate
 
   assign rows_waiting = (queue_count != 5'd0) | loading | (|load_pending);
-  assign stage_busy = ~(&free_slots) | beat_valid | loading | (|load_pending);
+  // Count loads in flight only, since staged rows take the context at their join
+  assign stage_busy = loading | (|load_pending);
 
 endmodule

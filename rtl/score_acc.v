@@ -139,7 +139,8 @@ module score_acc (
     end
   end
 
-  // Normalize; a negative power of two lands one place higher
+  // Normalize the magnitude. A negative power of two lands one place
+  // higher, because its zeros were counted on the ones' complement.
   wire [50:0] normalized = {1'b0, two_magnitude} << two_shift;
   wire        power_of_two = normalized[50];
   wire        zero = (two_trailing == 6'd50);

@@ -47,8 +47,8 @@ module score_scale (
   // Map scores to ordered integers for comparison
   wire [31:0] score_order = score[31] ? ~score : {1'b1, score[30:0]};
 
-  // Track the row's largest unmasked score, cleared between rows; the
-  // scaled maximum follows it because rounding a product with a positive
+  // Track the row's largest unmasked score, cleared between rows. The
+  // scaled maximum follows it, because rounding a product with a positive
   // scale is monotonic.
   reg  [31:0] best_order;
   wire        largest = ~score_masked & (score_order > best_order);
@@ -62,11 +62,12 @@ module score_scale (
     end
   end
 
-  // Scale the score, a masked key arrives as minus infinity
+  // Scale the score, a masked key arrives as minus infinity and stays so
+  // because the scale is taken as positive
   fp32_mul multiplier (
     .clk(clk),
     .a(score),
-    .b(scale),
+    .b({1'b0, scale[30:0]}),
     .y(scaled)
   );
 

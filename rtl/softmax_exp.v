@@ -55,7 +55,9 @@ module softmax_exp (
     end
   end
 
-  // Track the row's running maximum
+  // Select the new maximum rather than compare for it. The scaled scores
+  // were ranked by their raw scores three cycles earlier, so the block's
+  // nine subtractions start in the cycle its last scaled score arrives.
   reg  [31:0] running;
   wire [31:0] maximum = scaled_largest ? scaled : running;
 
@@ -154,32 +156,32 @@ module softmax_exp (
   wire [31:0] factor = zero[8] ? 32'd0 : {1'b0, factor_exponent, factor_value[16] ? 23'd0 : {factor_value[14:0], 8'd0}};
 
   // Delay the block controls to the outputs
-  reg [BLOCK_DELAY-1:0] block_event;
-  reg [7:0]             block_mask [0:BLOCK_DELAY-2];
-  reg [BLOCK_DELAY-2:0] block_update;
-  reg [BLOCK_DELAY-2:0] block_first;
-  reg [BLOCK_DELAY-2:0] block_row_last;
+  reg [BLOCK_DELAY-2:0]   block_event;
+  reg [8*BLOCK_DELAY-9:0] block_mask;
+  reg [BLOCK_DELAY-2:0]   block_update;
+  reg [BLOCK_DELAY-2:0]   block_first;
+  reg [BLOCK_DELAY-2:0]   block_row_last;
 
   integer stage;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      block_event <= {BLOCK_DELAY{1'b0}};
+      block_event <= {(BLOCK_DELAY-1){1'b0}};
     end
     else begin
-      block_event <= {block_event[BLOCK_DELAY-2:0], block_end};
+      block_event <= {block_event[BLOCK_DELAY-3:0], block_end};
     end
   end
 
   always @(posedge clk) begin
     if (block_end) begin
-      block_mask[0] <= mask;
+      block_mask[7:0] <= mask;
       block_update[0] <= update;
       block_first[0] <= update & ~row_loaded;
       block_row_last[0] <= scaled_row_last;
     end
     for (stage = 1; stage < BLOCK_DELAY - 1; stage = stage + 1) begin
-      block_mask[stage] <= block_mask[stage-1];
+      block_mask[8*stage +: 8] <= block_mask[8*(stage-1) +: 8];
       block_update[stage] <= block_update[stage-1];
       block_first[stage] <= block_first[stage-1];
       block_row_last[stage] <= block_row_last[stage-1];
@@ -188,7 +190,7 @@ module softmax_exp (
 
   // Register the block outputs
   wire block_ready = block_event[BLOCK_DELAY-2];
-  wire [7:0] ready_mask = block_mask[BLOCK_DELAY-2];
+  wire [7:0] ready_mask = block_mask[8*(BLOCK_DELAY-2) +: 8];
   reg  [63:0] masked_probability;
 
   always @(*) begin

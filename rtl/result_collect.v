@@ -97,7 +97,17 @@ module result_collect (
 
   assign res_valid = port_out_valid;
   assign res_data = port_out_data[127:0];
-  assign result_sent = port_out_valid & res_ready & port_out_data[128];
+  // Count a result one cycle after its last beat, to keep res_ready off the counter
+  reg sent_last_beat;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sent_last_beat <= 1'b0;
+    else
+      sent_last_beat <= port_out_valid & res_ready & port_out_data[128];
+  end
+
+  assign result_sent = sent_last_beat;
   assign collect_busy = serving | port_out_valid | (|lane_result_valid);
 
 endmodule

@@ -9,7 +9,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 WIDTH ?=
 CHECKS ?= warn
-REPAIR_TIMING ?= 0
+REPAIR_TIMING ?= 1
 RTL_DIR ?= rtl
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -168,3 +168,9 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Test command of the README
+ci:
+	bash tests/ci.sh
+
+.PHONY: ci

@@ -22,9 +22,9 @@ foreach name $unmatched {
 
 # Free the scan enable in the flow, so that repair buffers its fanout and
 # later hold repair sees the shift paths. Sign-off holds it by case analysis.
+# It arrives at the clock edge, so its tree may take the whole period.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk -max [expr {0.40 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
 
 # Estimate wires with the platform's layer values
 source $platform/setRC.tcl

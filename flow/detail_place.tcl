@@ -10,8 +10,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
-repair_design
+# Repair slew, capacitance and fanout. Repair skips nets held constant, so
+# test mode is freed meanwhile to get its long net buffered.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup where the level asks for it
 if {$::env(REPAIR_TIMING)} {
@@ -99,6 +102,4 @@ close $summary
 # Write the database, the DEF and a picture of the placement
 write_db $build/5_2_place.odb
 write_def $build/5_2_place.def
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1200 $reports/place.png
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png

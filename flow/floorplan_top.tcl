@@ -117,6 +117,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set staging_y [expr {$staging_y + $staging_height + 2 * $macro_halo}]
 }
 
+# Keep rows out of the lane bands, except in the channel that carries the
+# south edge's pins into the spine
+set channel_left [expr {[lindex $lane_x 1] + $lane_width + $lane_halo}]
+set channel_right [expr {[lindex $lane_x 2] - $lane_halo}]
+set dbu [$db getDbuPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set channel_x [expr {round(ceil($channel_left / $site_width) * $site_width * $dbu)}]
+set channel_sites [expr {int(floor(($channel_right - $channel_left) / $site_width)) - 1}]
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  set orient [$row getOrient]
+  set name [$row getName]
+  if {$y >= round($spine_bottom * $dbu) && $y < round($spine_top * $dbu)} {
+    continue
+  }
+  odb::dbRow_destroy $row
+  if {$y < round($spine_bottom * $dbu)} {
+    odb::dbRow_create $block $name $site $channel_x $y $orient HORIZONTAL $channel_sites [$site getWidth]
+  }
+}
+
 # Cut rows around the macros and insert well taps and end caps
 tapcell \
   -distance $tap_distance \
@@ -124,19 +145,6 @@ tapcell \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
-
-# Keep cells out of the lane rows, except in the channel that carries the
-# south edge's pins into the spine
-set channel_left [expr {[lindex $lane_x 1] + $lane_width + $lane_halo}]
-set channel_right [expr {[lindex $lane_x 2] - $lane_halo}]
-set dbu [$db getDbuPerMicron]
-foreach box [list \
-  [list 0 $spine_top $die_width $die_height] \
-  [list 0 0 $channel_left $spine_bottom] \
-  [list $channel_right 0 $die_width $spine_bottom]] {
-  lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-}
 
 # Keep cells out of a halo around every lane and SRAM
 foreach inst [concat [dict values $lanes] [dict values $key_macros] [dict values $value_macros] $staging_macros] {

@@ -32,6 +32,41 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The flop whose data input a flop drives through at most three gates.
+# Synthesis names a synchronizer's second stage after the wire it drives, so
+# it is found by connection, not by name.
+proc next_stage {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+          }
+        } elseif {![$master isSequential] && ![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
 # Find or make the net on a pin
 proc pin_net {iterm} {
   set net [$iterm getNet]
@@ -130,9 +165,9 @@ proc stitch_chains {plan} {
   set second_stages {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match *stage_first* $name]} {
-      set second [$block findInst [string map {stage_first stage_second} $name]]
-      if {$second ne "NULL"} {
+    if {[string match *stage_first* $name] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set second [next_stage $inst]
+      if {$second ne ""} {
         dict set second_stages $name $second
       }
     }

@@ -16,6 +16,26 @@ sdc = ["flow/sdc/attn_lane.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/attn_lane.shift.sdc"]
 
+# Port budgets of the partition, derived from the top's broadcast tree: leaf
+# registers in the spine drive every input and top registers read every
+# output, so each side of the boundary takes 40% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

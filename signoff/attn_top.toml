@@ -28,7 +28,16 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "attn_lane"
 lef = "build/attn_lane/views/attn_lane.lef"
 gds = "build/attn_lane/final.gds"
-lib = { slow = "build/attn_lane/views/attn_lane_ss.lib", fast = "build/attn_lane/views/attn_lane_ff.lib" }
+lib = { slow = "build/attn_lane/views/attn_lane_ss.lib", typical = "build/attn_lane/views/attn_lane_tt.lib", fast = "build/attn_lane/views/attn_lane_ff.lib" }
+
+# Scan ports are idle in functional operation, with scan_en held low. They
+# keep the budget of a partition port (40% of the period) so that the paths
+# stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

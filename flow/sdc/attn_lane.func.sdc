@@ -36,7 +36,7 @@ set budget [expr {0.40 * $period}]
 set outside [at_mean_arrival clk]
 
 # Key and value stream
-set stream_inputs [get_ports {key_valid key_data[*] key_first key_last key_chunk_start key_index[*] join value_valid value_first value_data[*]}]
+set stream_inputs [get_ports {key_valid key_data[*] key_first key_last key_chunk_start key_index[*] join_row value_valid value_first value_data[*]}]
 set_input_delay {*}$outside -max $budget $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
 

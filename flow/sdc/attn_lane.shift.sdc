@@ -29,9 +29,9 @@ set_load 4 [all_outputs]
 # Port budgets of 3 ns, as at the top
 set budget 3000
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rst_n scan_in[*] key_* join value_* context_chunks[*] scale[*] load_* result_ready}]
+set inputs [get_ports {rst_n scan_in[*] key_* join_row value_* context_chunks[*] scale[*] load_* result_ready}]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {scan_out[*] next_loaded can_join last_chunk row_active result_*}]
+set outputs [get_ports {scan_out[*] next_loaded can_join last_chunk row_active result_valid result_data[*] result_last}]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

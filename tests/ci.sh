@@ -1,0 +1,79 @@
+#!/bin/bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export QT_QPA_PLATFORM=offscreen
+THREADS="${THREADS:-4}"
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  echo "ci: $name"
+  local start=$(date +%s)
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $OUT/$name.log:"
+    tail -20 "$OUT/$name.log"
+  fi
+}
+
+# Run a step that must fail on a bad input
+step_fails() {
+  local name="$1"
+  shift
+  echo "ci: $name (must fail)"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "ci: $name FAILED, the check passed on a bad input"
+  else
+    passed=$((passed + 1))
+    echo "ci: $name passed, the check failed as it should"
+  fi
+}
+
+# Check a sign-off run's verdict, which must not be FAIL or ERROR
+signoff_step() {
+  local name="$1"
+  shift
+  step "$name" bash -c "signoff run $* ; status=\$?; [ \$status -eq 0 ]"
+  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|^figures" "$OUT/$name.log" | head -20
+}
+
+# Model and softmax checks
+step model_tests python3 model/test_model.py
+step model_selftest python3 model/attn_model.py --selftest
+step softmax_check python3 model/check_softmax.py
+step_fails softmax_check_bad_scale python3 model/check_softmax.py --scale-bits 0x3E000000
+
+# Cases must equal their generator's output
+step cases_current bash -c "rm -rf $OUT/cases && python3 tests/gen_cases.py --out $OUT/cases && diff -r -q $OUT/cases tests/cases"
+
+# Lock, design, bench, coverage and mutants of both levels
+signoff_step signoff_top_function signoff/attn_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_top_function"
+signoff_step signoff_lane_function signoff/attn_lane.toml --only lock,design,bench,mutants --out "$OUT/signoff_lane_function"
+
+# Lane flow through global placement, strict about constraints, macros and supplies
+step flow_lane make THREADS="$THREADS" ci-flow
+
+# Floorplan check on a wrong expectation
+step_fails floorplan_check_bad_input env LEVEL=attn_lane BUILD_DIR=build/attn_lane EXPECT="lane_chains=5" \
+  openroad -exit -no_init -no_splash -threads "$THREADS" flow/check_floorplan.tcl
+
+# Lane views for the top, then early sign-off on the placed lane and the synthesized top
+signoff_step signoff_lane_early signoff/attn_lane.toml --early build/attn_lane/5_1_global.odb --out "$OUT/signoff_lane_early"
+step views_lane make THREADS="$THREADS" abstract-lane
+step synth_top make THREADS="$THREADS" synth-top
+signoff_step signoff_top_early signoff/attn_top.toml --early build/attn_top/synth.v --out "$OUT/signoff_top_early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

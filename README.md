@@ -1,0 +1,70 @@
+# Boreray-ATTN
+
+Boreray-ATTN is the FP8 attention block of an LLM serving accelerator, for one
+KV-head group. The keys and values of a context sit in a ring of 256 keys in
+SRAM, and the top streams that ring past eight lanes, one key word per cycle.
+Each lane holds one row (a query with its own limit and softmax state) and
+returns 64 BF16 outputs with an FP32 log-sum-exp. The block is hardened in two
+levels in ASAP7 at 900 MHz: the lane partition `attn_lane`, placed eight times,
+and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
+
+![Placed top, run top-place-2](runs/top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size; clock trees, routing, GDS and the full sign-off run are still open
+(see "What is open").
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lane cells at first synthesis | 30,000 planned (60,000 ceiling) | 64,273 at W = 8 | lane-place-2 |
+| Top cells at first synthesis | 14,000 planned (28,000 ceiling) | 24,407 at W = 8 | top-place-2 |
+| Lane cells at W = 4, 8, 16 | come nearest 30,000 | 60,812, 65,447, 74,329 | lane-widths-1 |
+| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | bench workload |
+| Lane placed WNS at SS | no worse than -55 ps | -7.1 ps | lane-place-2 |
+| Top placed WNS at SS | no worse than -55 ps | see runs/runs.rst | top-place-2 |
+| Lane utilization | 58% | 57.7% | lane-place-2 |
+| Top aspect ratio | at most 1.3 | 1.23 (473 x 384 um core) | top-place-2 |
+| SLVT share | at most 28% | 0% at both levels | lane-place-2, top-place-2 |
+| Testbench | every result bit for bit | 8 of 8 runs pass at W = 4, 8, 16 | bench |
+| Coverage | 90% lines and branches | passed | CI |
+
+Figures come from the commit that adds them and the run named in
+`runs/runs.rst`.
+
+## Using the repository
+
+The project needs the installed tools: `signoff` (the project's sign-off
+command), Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3
+with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, bench, coverage and mutants of both levels through `signoff`, the lane flow through global placement, the floorplan check and `signoff run --early` on both levels |
+| `tests/run_bench.sh W` | the top-level bench at lane width W (4, 8 or 16) |
+| `make place-lane` | lane synthesis, scan, floorplan, grid and placement |
+| `make place-top` | the same for the top, after the lane's views |
+| `make synth-widths` | lane cell counts at W = 4, 8 and 16 |
+
+Build output goes to `build/`, which you can make a link to a cache folder.
+
+## Documents
+
+- `doc/specification.rst`: formats, alignment widths, rounding, scheduling and lane timing
+- `doc/interface.rst`: ports, beat formats, registers and resets
+- `doc/floorplan.rst`: floorplan, clocking, power and the derived sizes
+- `doc/design_review.rst`: review findings with their fixes and tests
+- `tb/README.rst`: the testbench runs
+
+## What is open
+
+- Clock tree synthesis, routing, GDS, the lane's final views and the full
+  `signoff run` at both levels have not been run. The items stand in
+  `signoff/pending`.
+- The lane is about twice its planned size at every W, because the softmax
+  stage evaluates eight exponentials side by side to meet the lane depth. W = 8
+  is kept; see `runs/lane-widths-1.rst`.
+- Mutants: the control-logic bar is not met yet (see `signoff/pending`).
+- The SRAM macros have only a typical timing view, so every figure that
+  involves them is an estimate with the 10% derate.

@@ -196,10 +196,10 @@ Port                 Direction  Description
 ``scan_en``          in         scan shift enable
 ``test_mode``        in         bypasses the reset synchronizers and enables
                                 every clock gate
-``scan_in[39:0]``    in         chains 4i to 4i + 3 run through lane i,
-                                chains 32 to 38 through the top's ``clk``
-                                registers, chain 39 through ``cfg_clk``
-``scan_out[39:0]``   out        chain outputs
+``scan_in[63:0]``    in         chains 7i to 7i + 6 run through lane i,
+                                chains 56 to 62 through the top's ``clk``
+                                registers, chain 63 through ``cfg_clk``
+``scan_out[63:0]``   out        chain outputs
 ===================  =========  ==============================================
 
 Lane partition ports
@@ -216,8 +216,8 @@ Port                       Direction  Description
 ``rst_n``                  in         synchronous reset from the top's
                                       synchronizer, active low
 ``scan_en``, ``test_mode``  in        test controls
-``scan_in[3:0]``           in         scan chain inputs
-``scan_out[3:0]``          out        scan chain outputs
+``scan_in[6:0]``           in         scan chain inputs
+``scan_out[6:0]``          out        scan chain outputs
 ``key_valid``              in         a key beat is present
 ``key_data[8W-1:0]``       in         W key elements, slice s of one key
 ``key_first``              in         first slice of a key

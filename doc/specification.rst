@@ -28,8 +28,8 @@ Name                    Value      Meaning
 ``BLOCK_PERIOD`` (P)    512 / W    cycles of one block in the key stream
 ``VALUE_OFFSET``        16         cycles from a block's last key beat to its
                                    first value beat, both at the lane input
-``LANE_SCAN_CHAINS``    4          scan chains of one lane
-``SCAN_CHAINS`` (N)     40         scan chains of the top: 32 from the lanes,
+``LANE_SCAN_CHAINS``    7          scan chains of one lane
+``SCAN_CHAINS`` (N)     64         scan chains of the top: 56 from the lanes,
                                    7 in ``clk`` and 1 in ``cfg_clk``
 ======================  =========  ==============================================
 

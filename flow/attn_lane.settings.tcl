@@ -14,7 +14,7 @@ set supply_pin_layer M6
 
 # Scan chains: clock port, count, first scan port, order
 set scan_plan {
-  {clk 4 0 south}
+  {clk 7 0 south}
 }
 set asynchronous_ports {}
 

@@ -20,8 +20,8 @@ set supply_pin_layer M9
 
 # Scan chains: clock port, count, first scan port, order
 set scan_plan {
-  {clk 7 32 west_east}
-  {cfg_clk 1 39 west_east}
+  {clk 7 56 west_east}
+  {cfg_clk 1 63 west_east}
 }
 set asynchronous_ports {rst_n cfg_rst_n}
 

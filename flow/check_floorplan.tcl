@@ -13,8 +13,8 @@ set targets {
   utilization_tolerance 0.03
   max_aspect 1.3
   max_lane_channel 10.0
-  lane_chains 4
-  top_chains 40
+  lane_chains 7
+  top_chains 64
   max_chain_length 1500
   lane_top_layer M6
   top_top_layer M7

@@ -11,5 +11,5 @@
 `endif
 
 // Scan chains
-`define ATTN_LANE_SCAN_CHAINS 4
-`define ATTN_SCAN_CHAINS 40
+`define ATTN_LANE_SCAN_CHAINS 7
+`define ATTN_SCAN_CHAINS 64

@@ -220,7 +220,17 @@ module scheduler #(
   );
 
   assign request_issued = issue;
-  assign request_sent = req_valid & req_ready;
+  // Report a sent request one cycle late, to keep req_ready off the fill counters
+  reg request_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      request_taken <= 1'b0;
+    else
+      request_taken <= req_valid & req_ready;
+  end
+
+  assign request_sent = request_taken;
 
   // Form the key beat
   wire [2:0] key_in_block = beat_count[PERIOD_BITS-1:SLICE_BITS];

@@ -63,12 +63,12 @@ set_output_delay {*}$cfg_outside -max 1600 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Scan ports, idle in functional operation, at 444 ps each way (40% of the
-# compute period). Chain 39 runs through the register port's flops and
+# compute period). Chain 63 runs through the register port's flops and
 # takes the same figure on its own clock.
 set scan_budget 444
 set compute_scan_inputs {}
 set compute_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 63} {incr chain} {
   lappend compute_scan_inputs "scan_in\[$chain\]"
   lappend compute_scan_outputs "scan_out\[$chain\]"
 }
@@ -76,10 +76,10 @@ set_input_delay {*}$outside -max $scan_budget [get_ports $compute_scan_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $compute_scan_inputs]
 set_output_delay {*}$outside -max $scan_budget [get_ports $compute_scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $compute_scan_outputs]
-set_input_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_in[39]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[39]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_in[63]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[63]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[63]}]
 
 # Bound the crossings between the two clocks by one compute period.
 # The register port holds request, address and data stable until the

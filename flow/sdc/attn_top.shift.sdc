@@ -35,7 +35,7 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 set compute_inputs [get_ports {rst_n fill_valid fill_data[*] row_valid row_data[*] res_ready req_ready}]
 set compute_outputs [get_ports {fill_ready row_ready res_valid res_data[*] req_valid req_data[*]}]
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 63} {incr chain} {
   lappend compute_inputs [get_ports "scan_in\[$chain\]"]
   lappend compute_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -46,8 +46,8 @@ set_output_delay {*}$outside -min 0 $compute_outputs
 
 # Register port clock ports, 3 ns each way
 set cfg_outside [at_mean_arrival cfg_clk]
-set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[39]}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[39]}]
+set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[63]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[63]}]
 set_input_delay {*}$cfg_outside -max 3000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 3000 $cfg_outputs

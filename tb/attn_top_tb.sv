@@ -217,6 +217,15 @@ module attn_top_tb;
     if (context_number == 2) begin
       $readmemh("tests/cases/context_patch.hex", dma_memory, 3 * 128, 4 * 128 - 1);
     end
+    if (context_number == 3) begin
+      $readmemh("tests/cases/context_flags.hex", dma_memory, 0, 127);
+    end
+    if (context_number == 4) begin
+      $readmemh("tests/cases/context_near.hex", dma_memory, 0, 127);
+    end
+    if (context_number == 5) begin
+      $readmemh("tests/cases/context_score.hex", dma_memory, 0, 127);
+    end
 
     // Index the expected entries of every row
     entries = 0;
@@ -243,6 +252,8 @@ module attn_top_tb;
   longint results_since_reset;
   longint result_cycles [$];
   int result_scores [$];
+  int result_tags [$];
+  longint result_heads [$];
   int join_count [16];
 
   // Queue a row with a fresh tag
@@ -434,6 +445,7 @@ module attn_top_tb;
   int ready_run;
   longint res_beats;
   int result_mismatches;
+  longint result_head_cycle;
 
   // Compare one result with the model's beats for its tag and join chunk
   function automatic void check_result();
@@ -446,15 +458,18 @@ module attn_top_tb;
     bit bad;
     tag = int'(result_words[0][15:0]);
     join_chunk = int'(result_words[0][31:16]);
+    result_tags.push_back(tag);
+    result_heads.push_back(result_head_cycle);
+    result_cycles.push_back(cycle);
     if (!pending_row.exists(tag)) begin
       fail($sformatf("result with unexpected tag 0x%04x, header %032x", tag, result_words[0]));
+      result_scores.push_back(0);
       return;
     end
     row = pending_row[tag];
     pending_row.delete(tag);
     results_received = results_received + 1;
     results_since_reset = results_since_reset + 1;
-    result_cycles.push_back(cycle);
     result_scores.push_back(row_effective[row]);
     if (join_chunk >= set_chunks) begin
       fail($sformatf("tag 0x%04x row %0d: join chunk %0d is not below C = %0d",
@@ -502,6 +517,9 @@ module attn_top_tb;
 
       // Take a beat
       if (res_valid && res_ready) begin
+        if (result_beat == 0) begin
+          result_head_cycle = cycle;
+        end
         result_words[result_beat] = res_data;
         result_beat = result_beat + 1;
         res_beats = res_beats + 1;
@@ -999,6 +1017,23 @@ module attn_top_tb;
     end
   endtask
 
+  // Send every row of a set to each lane once. Rows queued before the first
+  // chunk arrives join all eight lanes together, so the eight copies of a
+  // row take lanes 0 to 7 as long as every result leaves within a chunk.
+  task automatic every_lane_set(string name);
+    int tag;
+    traffic(600, 0, 100, 0, 100);
+    use_set(name);
+    start_context(set_chunks, set_scale);
+    for (int row = 0; row < set_rows; row++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        tag = send_row(row);
+      end
+    end
+    wait_results(set_rows * 4 * CHUNK_CYCLES + 5000, name);
+    wait_idle(name);
+  endtask
+
   // R3 NaN and random bytes in the tail, R4 limits
   task automatic test_r3r4();
     int order [$];
@@ -1033,6 +1068,10 @@ module attn_top_tb;
     // Limits around chunk and context edges
     traffic(2 * CHUNK_CYCLES, 30, 70, 30, 60);
     run_set("r4", 100);
+
+    // Near-duplicate keys and score rounding cases, each row in every lane
+    every_lane_set("near");
+    every_lane_set("score");
   endtask
 
   // R5 register writes while busy and idle, context restart after a tail change
@@ -1042,8 +1081,14 @@ module attn_top_tb;
     int refused_chunks [$];
     int sent;
 
-    // Check reset values, read-only and unused addresses
+    // Send rows before the first context start. They wait in staging, load
+    // no lane and request no chunk, and the block stays idle.
     traffic(400, 10, 100, 0, 100);
+    use_set("r5a");
+    send_rows(0, set_rows / 2);
+    wait_cycles(200);
+
+    // Check reset values, read-only and unused addresses
     check_identity();
     expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFFFFFFF, "CTX_CHUNKS reset value");
     expect_register(ADDRESS_SCALE, SCALE_RESET, 32'hFFFFFFFF, "SCALE reset value");
@@ -1085,8 +1130,13 @@ module attn_top_tb;
     expect_register(ADDRESS_SCALE, 32'h5F7FFFFF, 32'hFFFFFFFF, "largest SCALE taken");
     expect_register(ADDRESS_STATUS, 32'h0, 32'h2, "edge scales not refused");
 
-    // Start the first context and send rows before the ring is ready
-    use_set("r5a");
+    // Check the waiting rows are still held back
+    if (results_received != 0 || pending_row.num() != set_rows / 2) begin
+      fail($sformatf("%0d results before the first context start", results_received));
+    end
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h7, "STATUS while rows wait before the first context");
+
+    // Start the first context while rows wait, and send more before the ring is ready
     cfg_write_register(ADDRESS_SCALE, set_scale);
     dma_context_start(set_chunks);
     cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
@@ -1094,7 +1144,7 @@ module attn_top_tb;
     if (status[STATUS_RING_READY] || status[STATUS_REFUSED]) begin
       fail($sformatf("STATUS 0x%08x right after a context start, expected ring not ready and not refused", status));
     end
-    send_rows(0, set_rows);
+    send_rows(set_rows / 2, set_rows - set_rows / 2);
     wait_ring_ready();
 
     // Refuse context and scale writes while rows are active
@@ -1315,6 +1365,140 @@ module attn_top_tb;
     run_set("r8b", 400);
   endtask
 
+  // Held results
+
+  localparam int PERIOD = 512 / WIDTH;
+  localparam int HOLD_WAVES = 3;
+
+  // The read-out pass of a held row starts at the first cycle its lane's
+  // output buffer is empty and lasts one block period. The allowance covers
+  // the multiply and round after the ring, the lane's output register and
+  // the collector and port registers. The port may pause a few cycles
+  // between two results.
+  localparam int READOUT_ALLOWANCE = 16;
+  localparam int PORT_GAP = 4;
+
+  // Find where a tag's result sits in the result record, or -1
+  function automatic int result_index(int tag, int first);
+    for (int index = first; index < result_tags.size(); index++) begin
+      if (result_tags[index] == tag) return index;
+    end
+    return -1;
+  endfunction
+
+  // Steps from one lane to another in round-robin order, 1 to 8
+  function automatic int lane_steps(int from, int to);
+    return ((to - from + 7) % 8) + 1;
+  endfunction
+
+  // Run three waves of eight one-chunk rows with res_ready low. Rows sent
+  // together load lanes 0 to 7 in order, so row 8w + k runs in lane k. Wave 0
+  // fills the output buffers, wave 1 finishes behind them and waits for its
+  // read-out, and wave 2 waits in the next-query registers. After the release
+  // every held read-out must start as soon as its lane's buffer empties.
+  task automatic hold_phase(int extra_hold);
+    int tags [HOLD_WAVES * 8];
+    int lane_of [int];
+    int index_of [HOLD_WAVES * 8];
+    longint due [8];
+    longint beats;
+    longint release_cycle;
+    int first;
+    int last_lane;
+    int lane;
+    int tag;
+    longint idle_from;
+    longint idle_to;
+    longint bound;
+
+    // Queue every row before the first chunk arrives
+    traffic(600, 0, 100, 0, 100);
+    use_set("hold");
+    res_hold = 1'b1;
+    start_context(set_chunks, set_scale);
+    for (int row = 0; row < HOLD_WAVES * 8; row++) begin
+      tags[row] = send_row(row);
+      lane_of[tags[row]] = row % 8;
+    end
+    wait_ring_ready();
+    beats = res_beats;
+    wait_cycles(3 * CHUNK_CYCLES + 2 * PERIOD + 300 + extra_hold);
+    if (res_beats != beats || pending_row.num() != HOLD_WAVES * 8) begin
+      fail($sformatf("hold: results moved while res_ready was low (%0d pending)", pending_row.num()));
+    end
+
+    // Release the port and keep it ready
+    first = result_tags.size();
+    res_hold = 1'b0;
+    @(posedge clk);
+    release_cycle = cycle;
+    wait_results(8 * CHUNK_CYCLES + 5000, "hold");
+    wait_idle("hold");
+    for (int row = 0; row < HOLD_WAVES * 8; row++) begin
+      index_of[row] = result_index(tags[row], first);
+      if (index_of[row] < 0) begin
+        fail($sformatf("hold: no result for row %0d", row));
+        return;
+      end
+    end
+
+    // Check the first wave leaves first, in round-robin lane order
+    last_lane = lane_of[result_tags[first]];
+    for (int offset = 0; offset < 8; offset++) begin
+      lane = (last_lane + offset) % 8;
+      if (index_of[lane] != first + offset) begin
+        fail($sformatf("hold: result %0d after the release is not the held result of lane %0d", offset, lane));
+      end
+    end
+
+    // A held row is offered one pass after its lane's last beat left
+    for (int k = 0; k < 8; k++) begin
+      due[k] = result_cycles[index_of[k]] + longint'(PERIOD + READOUT_ALLOWANCE);
+    end
+
+    // Check that no lane with a due result is passed over. The collector
+    // picks the next result no later than the previous one's last beat.
+    last_lane = lane_of[result_tags[first]];
+    for (int index = first + 1; index < result_tags.size(); index++) begin
+      tag = result_tags[index];
+      lane = lane_of[tag];
+      for (int k = 0; k < 8; k++) begin
+        if (index_of[8 + k] > index && due[k] < result_cycles[index - 1] && lane != k &&
+            lane_steps(last_lane, k) < lane_steps(last_lane, lane)) begin
+          fail($sformatf("hold: lane %0d passed over at cycle %0d, its held result due at %0d",
+                         k, result_heads[index], due[k]));
+        end
+      end
+      last_lane = lane;
+    end
+
+    // Check the port never idles while a held result is due
+    for (int index = first + 1; index < result_tags.size(); index++) begin
+      idle_from = result_cycles[index - 1];
+      idle_to = result_heads[index];
+      for (int k = 0; k < 8; k++) begin
+        if (index_of[8 + k] >= index &&
+            (idle_to < result_heads[index_of[8 + k]] ? idle_to : result_heads[index_of[8 + k]]) -
+            (idle_from > due[k] ? idle_from : due[k]) > PORT_GAP) begin
+          fail($sformatf("hold: port idle from cycle %0d to %0d while the held result of lane %0d is due at %0d",
+                         idle_from, idle_to, k, due[k]));
+        end
+      end
+    end
+
+    // Check the waiting rows join once the held read-outs have started
+    for (int k = 0; k < 8; k++) begin
+      bound = due[k] + 2 * CHUNK_CYCLES + 2 * PERIOD + `ATTN_VALUE_OFFSET + 72 + READOUT_ALLOWANCE;
+      if (result_heads[index_of[16 + k]] > bound) begin
+        fail($sformatf("hold: lane %0d third row left at cycle %0d, after %0d", k,
+                       result_heads[index_of[16 + k]], bound));
+      end
+      note($sformatf("hold: lane %0d results at %0d, %0d (due %0d), %0d after release at %0d", k,
+                     result_heads[index_of[k]] - release_cycle, result_heads[index_of[8 + k]] - release_cycle,
+                     due[k] - release_cycle, result_heads[index_of[16 + k]] - release_cycle, release_cycle));
+    end
+  endtask
+
   // Stalled result port while lanes finish
   task automatic test_stall();
     longint beats;
@@ -1344,6 +1528,10 @@ module attn_top_tb;
     res_ready_percent = 100;
     wait_results(80 * set_chunks * CHUNK_CYCLES + 20000, "stall");
     wait_idle("stall");
+
+    // Hold finished rows behind held results, released at two phases
+    hold_phase(0);
+    hold_phase(CHUNK_CYCLES / 2 + 37);
   endtask
 
   // Mixed traffic with random limits and gaps

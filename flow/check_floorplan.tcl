@@ -123,7 +123,7 @@ if {$level eq "attn_lane"} {
   }
   set measured [expr {($cell_area + $sram_area) / ($core_area - $lane_area)}]
   judge [expr {abs($utilization - $target) < 1e-6}] "flow utilization setting $utilization, plan $target"
-  judge [expr {$measured <= $target + $tolerance}] [format "utilization of the top's own region %.3f, plan at most %.2f and %.2f" $measured $target $tolerance]
+  judge [expr {abs($measured - $target) <= $tolerance}] [format "utilization of the top's own region %.3f, plan %.2f within %.2f" $measured $target $tolerance]
   puts [format "info: utilization with placement buffers %.3f" [expr {($placed_area + $sram_area) / ($core_area - $lane_area)}]]
 }
 

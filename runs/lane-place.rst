@@ -45,5 +45,18 @@ WNS / TNS               -7.1 / -7.1 ps
 hold WNS (SS)           +11.8 ps
 ======================  ==============
 
+lane-place-3
+------------
+
+``repair_timing`` after ``repair_design`` (the flow's default now), seven scan
+chains of 1,385 flops and the renamed ``join_row`` port constrained. The lane
+places at +9.8 ps WNS and passes the floorplan check (die 113.4 x 141.2 um,
+aspect 1.25, utilization 57.1% by the check, every pin on the south edge, no
+pin above M6, chains within one clock)::
+
+   slack_ps  cells  gates  startpoint                  endpoint
+   9.8       17     14     accumulator/ring[26]        accumulator/update[0].rescale.final_tree.level_rows[27]
+   11.0      17     13     control/beat_valid          score_tree/one_product[46]
+
 Not run: clock tree, routing, the stage table of the score path after
 routing, and the fanout limit of 24 loads.

@@ -64,7 +64,25 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 3,681 um2 own cells, 473 x 384 um core
+   * - lane-place-3
+     - attn_lane
+     - detailed placement
+     - +9.8
+     - 0.0
+     - +8.0
+     - not run
+     - not run
+     - 8,930 um2 cells, 111 x 139 um core, 57.8%, 7 chains
+   * - top-place-3
+     - attn_top
+     - detailed placement
+     - +5.7
+     - 0.0
+     - +15.3
+     - not run
+     - not run
+     - 3,693 um2 own cells, 478 x 389 um die, own region 28.5%
 
 Records: ``lane-widths-1.rst``, ``lane-place.rst``, ``top-place.rst``.
-Pictures: ``lane_place.png`` (lane-place-2) and ``top_place.png``
-(top-place-2).
+Pictures: ``lane_place.png`` (lane-place-3) and ``top_place.png``
+(top-place-3).

@@ -45,3 +45,18 @@ hold WNS (SS)          +15.7 ps
 
 Lane-internal paths are in the lane's Liberty view only, so flat timing
 across the levels has not been run.
+
+top-place-3
+-----------
+
+With ``req_ready`` registered ahead of the fill counters and 64 scan chains,
+the top places at +5.7 ps WNS. The floorplan check passes every rule but
+utilization: the top's own cells and SRAMs take 28.5% of the core less the
+lanes, against the specification's 53%. The die (477.6 x 388.8 um, aspect
+1.23) follows lanes 113 um wide where the plan assumed 75 um, and the spine is
+already at the height of two macro tiers, so the miss comes from the lane's
+size::
+
+   slack_ps  cells  gates  startpoint                 endpoint
+   5.7       6      1      rst_n                      req_valid
+   15.5      22     13     u_result_collect/grant[1]  u_result_collect/lane_result_ready[5]/D

@@ -8,7 +8,7 @@ returns 64 BF16 outputs with an FP32 log-sum-exp. The block is hardened in two
 levels in ASAP7 at 900 MHz: the lane partition `attn_lane`, placed eight times,
 and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
-![Placed top, run top-place-2](runs/top_place.png)
+![Placed top, run top-place-3](runs/top_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size; clock trees, routing, GDS and the full sign-off run are still open
@@ -18,17 +18,21 @@ full size; clock trees, routing, GDS and the full sign-off run are still open
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane cells at first synthesis | 30,000 planned (60,000 ceiling) | 64,273 at W = 8 | lane-place-2 |
-| Top cells at first synthesis | 14,000 planned (28,000 ceiling) | 24,407 at W = 8 | top-place-2 |
-| Lane cells at W = 4, 8, 16 | come nearest 30,000 | 60,812, 65,447, 74,329 | lane-widths-1 |
+| Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | lane-widths-1 |
+| Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | top-place-2 |
+| Lane cells at W = 4, 8, 16 | come nearest 30,000 | 63,571, 65,193, 77,176 | lane-widths-1 |
 | Throughput at W = 8 | at least 900 scores per kcycle | 1000 | bench workload |
-| Lane placed WNS at SS | no worse than -55 ps | -7.1 ps | lane-place-2 |
-| Top placed WNS at SS | no worse than -55 ps | see runs/runs.rst | top-place-2 |
-| Lane utilization | 58% | 57.7% | lane-place-2 |
-| Top aspect ratio | at most 1.3 | 1.23 (473 x 384 um core) | top-place-2 |
-| SLVT share | at most 28% | 0% at both levels | lane-place-2, top-place-2 |
+| Lane placed WNS at SS | no worse than -55 ps | +9.8 ps | lane-place-3 |
+| Top placed WNS at SS | no worse than -55 ps | +5.7 ps | top-place-3 |
+| Top utilization (own region) | 53% | 28.5% (missed) | top-place-3 |
+| Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 | lane-place-3 |
+| Lane utilization | 58% | 57.8% | lane-place-3 |
+| Top aspect ratio | at most 1.3 | 1.23 (478 x 389 um die) | top-place-3 |
+| SLVT share | at most 28% | 0% at both levels | lane-place-3, top-place-3 |
 | Testbench | every result bit for bit | 8 of 8 runs pass at W = 4, 8, 16 | bench |
 | Coverage | 90% lines and branches | passed | CI |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | CI |
+| Mutants, lane | 85% of 30, 70% of 20 in control | 23 of 30 (missed) | CI |
 
 Figures come from the commit that adds them and the run named in
 `runs/runs.rst`.
@@ -65,6 +69,8 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The lane is about twice its planned size at every W, because the softmax
   stage evaluates eight exponentials side by side to meet the lane depth. W = 8
   is kept; see `runs/lane-widths-1.rst`.
-- Mutants: the control-logic bar is not met yet (see `signoff/pending`).
+- Mutants of the lane's own draw: 23 of 30 caught, against 26 (see `signoff/pending`).
+- The top's own region is at 28.5% utilization against 53%, because the lanes are larger than planned.
+- STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a context start right after the last result can be refused.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.

@@ -695,7 +695,7 @@ def value_beat(block_values, beat, width):
 
 
 # ---------------------------------------------------------------------------
-# Lane-level helpers (bit patterns in, bit patterns out)
+# Lane-level functions (bit patterns in, bit patterns out)
 # ---------------------------------------------------------------------------
 
 def block_step(scaled_bits, m_bits, masked):

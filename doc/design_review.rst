@@ -5,8 +5,8 @@ The plan was reviewed before design work by engineers who had only the
 requirements and the plan, each working concrete cases through it. This table
 keeps each finding, its fix and the test or run that covers it. Findings R1 to
 R14 come from that review of the plan. Findings C1 to C4 come from a second
-reading of the plan against the requirements. Where a test has not been run
-yet, the table says so.
+reading of the plan against the requirements, and A1 to A3 from the first
+implementation runs. Where a test has not been run yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,24 @@ yet, the table says so.
      - The scale register holds log2(e)/sqrt(64) (its reset value) and the
        log-sum-exp is ln 2 x (m + log2 l).
      - ``model/check_softmax.py`` against a float64 softmax
+   * - A1
+     - Rows sent before the first context start were loaded into a lane and
+       made the block busy, so the ``CTX_CHUNKS`` write that they waited for
+       was refused and only a reset recovered.
+     - serious
+     - Rows load into lanes only while C is at least 1, and staged rows do
+       not count as busy, since they take the context at their join.
+     - bench run ``test=r5`` (rows sent before the first start)
+   * - A2
+     - A lane of about 9,700 flops on four chains gives chains of 2,424
+       flops, beyond the limit of about 1,500.
+     - minor
+     - Seven chains a lane, 64 scan ports at the top.
+     - floorplan check on both placed levels
+   * - A3
+     - ``res_ready`` and ``req_ready`` reached 32-bit and 12-bit counters in
+       the cycle of the handshake, missing their input budgets by up to
+       192 ps in placement.
+     - minor
+     - Both counters take a registered pulse one cycle later.
+     - placement runs top-place-2 and top-place-3

@@ -65,6 +65,30 @@ and the spine's logic regions are kept no larger than their wires, repeaters
 and pins need. Sign-off's own figure (cells, taps and macros over the whole
 core) is recorded beside it.
 
+Measured sizes
+--------------
+
+The plan's first sizes assumed a lane of 30,000 cells, about 75 by 95 um. The
+lane synthesized to 65,193 cells at W = 8, so every size below follows from
+that count (runs lane-place-3 and top-place-3).
+
+=========================  ===================  ==========================
+Figure                     Plan                 Measured
+=========================  ===================  ==========================
+lane die                   75 x 95 um           113.4 x 141.2 um
+lane utilization           58%                  57.8%
+lane scan chains           about 1,500 flops    7 chains of 1,385 to 1,386
+top die                    335 x 290 um         477.6 x 388.8 um
+top aspect ratio           at most 1.3          1.23
+lane channels              at most 10 um        9.99 um
+top utilization (own)      53%                  28.5%
+=========================  ===================  ==========================
+
+The top's own region holds only 3,700 um2 of cells and 18 SRAMs, while the
+larger lanes set the die, so its utilization falls well short of the target.
+Closing that gap needs a smaller lane, not a smaller spine, because the spine
+is already at the height of two macro tiers.
+
 Clocks and resets
 -----------------
 

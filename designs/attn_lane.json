@@ -67,7 +67,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane_0",
+    "instance": "dut.lane[0].u_lane",
     "plusargs": [
       "+test=workload",
       "+test=r1r2",

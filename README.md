@@ -16,26 +16,27 @@ full size; clock trees, routing, GDS and the full sign-off run are still open
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | lane-widths-1 |
-| Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | top-place-2 |
-| Lane cells at W = 4, 8, 16 | come nearest 30,000 | 63,571, 65,193, 77,176 | lane-widths-1 |
-| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | bench workload |
-| Lane placed WNS at SS | no worse than -55 ps | +9.8 ps | lane-place-3 |
-| Top placed WNS at SS | no worse than -55 ps | +5.7 ps | top-place-3 |
-| Top utilization (own region) | 53% | 28.5% (missed) | top-place-3 |
-| Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 | lane-place-3 |
-| Lane utilization | 58% | 57.8% | lane-place-3 |
-| Top aspect ratio | at most 1.3 | 1.23 (478 x 389 um die) | top-place-3 |
-| SLVT share | at most 28% | 0% at both levels | lane-place-3, top-place-3 |
-| Testbench | every result bit for bit | 8 of 8 runs pass at W = 4, 8, 16 | bench |
-| Coverage | 90% lines and branches | passed | CI |
-| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | CI |
-| Mutants, lane | 85% of 30, 70% of 20 in control | 23 of 30 (missed) | CI |
+| Target | Specification | Measured | Commit | Run |
+|---|---|---|---|---|
+| Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
+| Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
+| Lane cells at W = 4, 8, 16 | come nearest 30,000 | 63,571, 65,193, 77,176 | be919cb | lane-widths-1 |
+| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | 7af1998 | bench workload |
+| Lane placed WNS at SS | no worse than -55 ps | +9.8 ps | 3e52a8a | lane-place-3 |
+| Top placed WNS at SS | no worse than -55 ps | +5.7 ps | 3e52a8a | top-place-3 |
+| Top utilization (own region) | 53% | 28.5% (missed) | 3e52a8a | top-place-3 |
+| Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 | 3e52a8a | lane-place-3 |
+| Lane utilization | 58% | 57.8% | 3e52a8a | lane-place-3 |
+| Top aspect ratio | at most 1.3 | 1.23 (478 x 389 um die) | 3e52a8a | top-place-3 |
+| SLVT share | at most 28% | 0% at both levels | 3e52a8a | lane-place-3, top-place-3 |
+| Testbench | every result bit for bit | 8 of 8 runs pass at W = 4, 8, 16 | 7af1998 | bench |
+| Coverage | 90% lines and branches | passed | 7af1998 | CI |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 7af1998 | CI |
+| Mutants, lane | 85% of 30, 70% of 20 in control | 23 of 30 (missed) | 7af1998 | CI |
 
-Figures come from the commit that adds them and the run named in
-`runs/runs.rst`.
+Each figure names the commit whose sources made it and its run in
+`runs/runs.rst`; "bench" and "CI" are the runs of `make ci` on a clean clone of
+that commit (about 26 minutes on 4 threads).
 
 ## Using the repository
 

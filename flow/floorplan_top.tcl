@@ -105,6 +105,9 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Place the key and value pairs in two tiers at the middle of the spine.
 # Key macro j is mirrored to face value macro j across the pair's pin channel.
+# place_macro moves each SRAM by a few nanometres so that its M4 pins sit on
+# the M4 tracks. Placed off the tracks, every SRAM pin had no on-grid access,
+# and the router found no path to the pins of two key macros (DRT-0255).
 set tier_x [snap [expr {($die_width - $tier_length) / 2}] $site_width]
 set block_y [snap [expr {$spine_bottom + ($spine_height - $block_height) / 2}] $row_height]
 for {set pair 0} {$pair < 8} {incr pair} {
@@ -112,15 +115,15 @@ for {set pair 0} {$pair < 8} {incr pair} {
   set tier [expr {$pair / 4}]
   set x [expr {$tier_x + $column * ($pair_width + 2 * $macro_halo)}]
   set y [expr {$block_y + (1 - $tier) * ($sram_height + 2 * $macro_halo + $tier_channel)}]
-  place_inst -name [[dict get $key_macros $pair] getName] -location [list $x $y] -orientation MY -status FIRM
-  place_inst -name [[dict get $value_macros $pair] getName] -location [list [expr {$x + $sram_width + $macro_pair_channel}] $y] -orientation R0 -status FIRM
+  place_macro -macro_name [[dict get $key_macros $pair] getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [[dict get $value_macros $pair] getName] -location [list [expr {$x + $sram_width + $macro_pair_channel}] $y] -orientation R0
 }
 
 # Place the row staging macros in the west part of the spine, facing east
 set staging_x [snap [expr {$die_margin + $staging_offset}] $site_width]
 set staging_y [expr {$spine_bottom + ($spine_height - 2 * $staging_height - 2 * $macro_halo) / 2}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging_macros] {
-  place_inst -name [$inst getName] -location [list $staging_x [snap $staging_y $row_height]] -orientation MY -status FIRM
+  place_macro -macro_name [$inst getName] -location [list $staging_x [snap $staging_y $row_height]] -orientation MY
   set staging_y [expr {$staging_y + $staging_height + 2 * $macro_halo}]
 }
 

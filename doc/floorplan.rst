@@ -59,6 +59,14 @@ east:
 The register port, the resets and both clocks enter on the south edge through
 the channel between the second and third south lanes.
 
+The scan ports of the lanes in the two western columns sit on the west edge
+and those of the two eastern columns on the east edge, inputs and outputs
+alike. A lane's scan output launches from the end of the lane's own tree,
+about 150 ps after the top's mean register arrival, and with every output on
+the east edge the path from a western lane crossed the die and missed its
+mode ``func`` budget by 105 ps at global route (run top-route-4). The top's
+own chains enter on the west edge and leave on the east edge.
+
 The SRAMs block M1 to M4, so over the macros only M6 runs east to west. The
 channel between the tiers and the leaf bands carry the spine's horizontal buses
 on M2 and M4: the result buses of the western lanes, the row loads of the

@@ -221,9 +221,16 @@ foreach bterm [$block getBTerms] {
   }
   if {$level eq "attn_lane"} {
     set expected south
-  } elseif {[regexp {^(fill_|row_|req_|scan_in)} $name]} {
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+    set lane [expr {$chain / [dict get $targets lane_chains]}]
+    if {$lane >= 8} {
+      set expected [expr {$direction eq "in" ? "west" : "east"}]
+    } else {
+      set expected [expr {$lane % 4 >= 2 ? "east" : "west"}]
+    }
+  } elseif {[regexp {^(fill_|row_|req_)} $name]} {
     set expected west
-  } elseif {[regexp {^(res_|scan_out)} $name]} {
+  } elseif {[regexp {^res_} $name]} {
     set expected east
   } else {
     set expected south

@@ -168,8 +168,30 @@ foreach inst [concat [dict values $lanes] [dict values $key_macros] [dict values
 # register port, clocks, resets and test controls south, inside the channel
 set spine_range [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
 set channel_range [format "%.3f-%.3f" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
-set_io_pin_constraint -pin_names [get_ports {fill_* row_* req_* scan_in[*]}] -region left:$spine_range
-set_io_pin_constraint -pin_names [get_ports {res_* scan_out[*]}] -region right:$spine_range
+set west_ports [get_ports {fill_* row_* req_*}]
+set east_ports [get_ports {res_*}]
+
+# Put each lane's scan ports on the edge nearer its column, and the top's
+# own chains west to east. A lane's scan output launches from its late tree,
+# so a path across the die to the far edge missed the mode func budget.
+set lane_master [[lindex [dict values $lanes] 0] getMaster]
+set lane_chains [llength [lsearch -all -glob [lmap term [$lane_master getMTerms] {$term getName}] {scan_in*}]]
+set chains [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set scan_in [get_ports "scan_in\[$chain\]"]
+  set scan_out [get_ports "scan_out\[$chain\]"]
+  set lane [expr {$chain / $lane_chains}]
+  if {$lane >= 8} {
+    lappend west_ports $scan_in
+    lappend east_ports $scan_out
+  } elseif {$lane % 4 >= 2} {
+    lappend east_ports $scan_in $scan_out
+  } else {
+    lappend west_ports $scan_in $scan_out
+  }
+}
+set_io_pin_constraint -pin_names $west_ports -region left:$spine_range
+set_io_pin_constraint -pin_names $east_ports -region right:$spine_range
 set_io_pin_constraint -pin_names [get_ports {cfg_* clk rst_n scan_en test_mode}] -region bottom:$channel_range
 place_pins \
   -hor_layers [lindex $pin_layers 0] \

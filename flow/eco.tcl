@@ -16,6 +16,8 @@ foreach name $corners {
 }
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/eco_hold_before.txt
 
+set block [ord::get_db_block]
+
 # Repair slew, setup, then hold with a small margin for sign-off's own extraction
 set hold_margin 4
 global_route -start_incremental
@@ -25,7 +27,19 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_connect
 
-# Route the nets whose pins moved or changed
+# Remove every signal wire and route again on the updated guides. With
+# only the changed nets' wires removed, the router stopped at DRT-1231 on a
+# flop's SE pin whose neighbours' old wires blocked its access points.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: wires removed from $removed nets"
+
+# Route on the updated guides
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route \
   -output_drc $reports/eco_drc.rpt \

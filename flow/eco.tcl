@@ -9,8 +9,12 @@ read_db $build/8_droute.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Read the routed wires, extracted in a session of their own, at each corner
+# Read the routed wires, extracted in a session of their own, at each
+# corner. The placement estimate comes first, so that the nets that the
+# repair adds or changes get wire parasitics: without it they had none, and
+# 13 pins of the final top broke the slew limit by up to 31%.
 source flow/tree_constraints.tcl
+estimate_parasitics -placement
 foreach name $corners {
   read_spef -corner $name $build/8_droute.spef
 }
@@ -18,11 +22,12 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 
 set block [ord::get_db_block]
 
-# Repair slew, setup, then hold with a small margin for sign-off's own extraction
-set hold_margin 4
+# Repair slew, setup, then hold. The margins cover the second routing of
+# every net below, which left hold at -5.1 ps with a 4 ps margin.
+set hold_margin 10
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_connect

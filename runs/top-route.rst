@@ -110,6 +110,69 @@ cause is not found yet. The first thing to check is the alignment of that
 column's pins with the M5 tracks and with the SRAMs' M5 macro grid, since the
 lanes failed in the same way while they stood off the track grid.
 
+top-route-4: SRAMs on the M4 tracks
+-----------------------------------
+
+Every SRAM pin had been reported off the routing grid::
+
+    [WARNING DRT-0418] Term u_kv_buffer/key_bank\[0\].u_sram.u_macro/rd_out[0] has no pins on routing grid
+
+The floorplan placed each SRAM on a multiple of the row height, which left its
+24 nm M4 pins 14 nm off the M4 tracks. The key macros of the westmost column
+also have the top's M7 straps right over their pins, which may be why only
+they failed. A trial on the routed database of top-route-3 with the SRAMs
+moved by ``place_macro`` finished the first routing iteration with no
+DRT-0255 and no DRT-0418. The floorplan now places every SRAM with
+``place_macro`` (commit 7e1664a).
+
+Detailed routing then ended with 0 violations after 1,175 s on 12 threads
+(16,161 violations after the first iteration). The repair stage on the routed
+database first routed only the changed nets and stopped ten minutes in::
+
+    [ERROR DRT-1231] Pin u_kv_fill/macro_port\[1\].u_key_buffer.held_data\[6\]$_DFF_P_/SE does not have access point
+
+on a flop that the repair had not touched. The stage now removes every
+signal wire after the repair and routes on the updated guides (commit
+04bedcc), which ended with 0 violations in 1,723 s on 8 threads.
+
+==============================  ===================  ===================
+Figure at SS                    global route         final, extracted
+==============================  ===================  ===================
+top registers                   467 to 636 ps        n/a
+setup WNS / TNS                 -104.9 / -251.7 ps   -109.5 / -228.1 ps
+hold WNS (FF)                   -22.4 ps             -5.1 ps
+slew repairs                    n/a                  90 buffers
+hold buffers                    n/a                  993
+==============================  ===================  ===================
+
+Every setup miss at the end was a lane scan output in mode ``func``, with
+``scan_out[30]`` worst. All 64 scan outputs stood on the east edge, and a
+western lane's scan output launches from the end of the lane's tree, about
+150 ps after the top's mean register arrival. Routing everything again after
+the repair moved these long nets, and the slack that the repair left at
+-30.7 ps on the routed estimate came out at -109.5 ps.
+
+top-route-5: scan ports on the nearer edge
+------------------------------------------
+
+Each lane's scan ports now stand on the west edge for the two western lane
+columns and on the east edge for the two eastern ones (commit bdb5b5e).
+
+==============================  ===================  ===================
+Figure at SS                    top-route-4          top-route-5
+==============================  ===================  ===================
+top registers after the tree    467 to 636 ps        445 to 601 ps
+setup WNS at global route       -104.9 ps            -59.4 ps
+setup TNS at global route       -251.7 ps            -79.7 ps
+hold WNS at global route (SS)   -17.1 ps             -67.3 ps
+global route overflow           0                    0
+detailed route (threads)        0, 1,175 s (12)      0, 1,954 s (6)
+==============================  ===================  ===================
+
+The worst path at global route is now inside the top, from the key feeder's
+``select_slice`` to its root data, with a 425 ps slew on an AO21x1 that
+drives a long wire; the repair on the routed database fixes slew first.
+
 What is next
 ------------
 

@@ -25,16 +25,15 @@ set block [ord::get_db_block]
 # Repair slew, setup, then hold. The margins cover the second routing of
 # every net below, which left hold at -5.1 ps with a 4 ps margin.
 set hold_margin 10
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_connect
 
-# Remove every signal wire and route again on the updated guides. With
-# only the changed nets' wires removed, the router stopped at DRT-1231 on a
-# flop's SE pin whose neighbours' old wires blocked its access points.
+# Remove every signal wire. With only the changed nets' wires removed, the
+# router stopped at DRT-1231 on a flop's SE pin whose neighbours' old wires
+# blocked its access points.
 set removed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -44,8 +43,11 @@ foreach net [$block getNets] {
 }
 puts "eco: wires removed from $removed nets"
 
-# Route on the updated guides
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# Route every net again, globally and then in detail. An incremental global
+# route after 3,050 hold buffers had not ended after 25 minutes.
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -droute_end_iter 64 \

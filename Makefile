@@ -20,9 +20,9 @@ export THREADS WIDTH CHECKS REPAIR_TIMING RTL_DIR PLATFORM_DIR FLOW_HOME
 CORNERS ?= SS FF
 
 # Routed database of each level that the final stage takes: the detailed
-# route, or the hold repair on it where sign-off found hold misses
+# route, or the last repair on it
 LANE_ROUTED ?= 8_droute
-TOP_ROUTED ?= 8_1_eco
+TOP_ROUTED ?= 8_2_eco
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM := offscreen
@@ -222,6 +222,12 @@ $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 
 $(TOP)/8_1_eco.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco.tcl
 	$(call stage,$(TOP),8_1_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" $(OPENROAD) flow/eco.tcl)
+
+$(TOP)/8_1_eco.spef: $(TOP)/8_1_eco.odb flow/extract.tcl
+	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl)
+
+$(TOP)/8_2_eco.odb: $(TOP)/8_1_eco.odb $(TOP)/8_1_eco.spef flow/eco_final.tcl
+	$(call stage,$(TOP),8_2_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" $(OPENROAD) flow/eco_final.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

@@ -173,11 +173,110 @@ The worst path at global route is now inside the top, from the key feeder's
 ``select_slice`` to its root data, with a 425 ps slew on an AO21x1 that
 drives a long wire; the repair on the routed database fixes slew first.
 
+signoff-top-1: partial sign-off of top-route-4
+----------------------------------------------
+
+``signoff run --only layout,timing,lvs`` and ``--only logic,gatesim`` on the
+final database of top-route-4, stopped before the routing and power checks
+ended. What it found decided the next run::
+
+    OPEN  lvs          6 of 7 items passed, 1518 s
+            fail shorts: 13 shorts: VDD to net11663 to net11665 to net11795, VSS to
+            net11395 to net11407 to net11534, net11551 to scale_branch[38], ...
+    FAIL  electrical   7 of 13 items passed, 1827 s
+            fail slew/func/SS: 13 pins over; worst place14197/A 0.4185 ns (at most 0.32)
+    OPEN  slack        42 of 45 items passed, 1829 s
+            fail output_setup/func/SS: -0.1151 ns (at least 0), lane[4].u_lane/scan_out[2] to scan_out[30]
+            fail hold/func/FF: -0.005054 ns (at least 0), ... to u_kv_buffer/value_bank[4].u_sram.u_macro/wd_in[17]
+
+The nets in the shorts are lane pin nets (``load_data`` of lanes 0 and 4).
+The lane's abstract, written from the placed lane with
+``-bloat_occupied_layers``, blocked M1 to M6 only over 0.768 to 112.266 um
+by 0 to 140.153 um of the 113.346 x 141.21 um lane. A scan of the merged GDS
+found top-level wires inside that gap: 224 M3, 158 M4, 120 M5 and 141 M2
+shapes among others, where the routed lane has its own wires. The shorts
+were not located one by one. The abstract now blocks every layer over the
+whole outline (commit fce3465).
+
+The slew misses sat on nets that the repair had added: they had no
+parasitics (EST-0027), so the repair saw no wire on them. The repair now
+estimates them from placement and keeps 20% slew and 10 ps timing margins.
+Equivalence, the random RTL compare and the gate simulations of the top
+passed. ``structure`` and ``crossings`` asked for the constant upper bits of
+``req_data`` and the register port's three crossings, now listed in the
+top's sign-off configuration.
+
+top-route-6: the whole lane blocked
+-----------------------------------
+
+With the lane blocked to its edges, the top routed only in the channels.
+Global routing ended without overflow, but setup at global route fell from
+-59.4 to -102.1 ps at SS (TNS -1,728.9 ps), on lane 0's result data to the
+result collector at the east end and on the key feeder. Detailed routing
+ended with 0 violations after 1,235 s on 12 threads.
+
+The repair on the routed database found 505 slew misses (212 buffers), 50
+setup endpoints (repaired to +10.4 ps on its estimate) and 2,012 hold
+endpoints (3,050 buffers to +10.0 ps). Its incremental global route then
+ran for 13 minutes without an end, as in top-route-5, and was stopped. The
+stage now routes every net globally again before the detailed route.
+
+signoff-top-2: full sign-off of top-route-6
+-------------------------------------------
+
+``signoff run signoff/attn_top.toml --record`` on the final database of
+top-route-6 (commit 11b4fe9),
+every check, 4,000 s for the DRC deck alone. The tool's own lines::
+
+    PASS  placement, macros, grid, corners, constrained, exceptions, sdc, goals
+    PASS  design, bench, coverage, mutants, size
+    FAIL  (pending rows only) gatesim, equiv, rtl, structure, crossings,
+          routing, antenna, power, ir, drc, lvs, parasitics
+    OPEN  slack   setup -0.011318 ns at SS, 2 of 15510 endpoints; hold
+                  -0.019933 ns at FF, 37 of 15508 endpoints
+    OPEN  clocks  slew/func/TT: 125.14 ps (at most 60), 70 of 5716 pins over
+    FAIL  electrical  slew/func/SS: 130 pins over; worst
+                  u_value_feeder/lane_value_data[285]$_DFF_P_/D 0.7192 ns
+    OPEN  levels  attn_lane: build/signoff/attn_lane/report.json says OPEN
+    figures: power_mw=297.61 cell_area_um2=5221.2 wire_length_um=9.7709e+05
+
+The "pending rows only" checks failed only because their rows from the
+unrouted top were still listed: LVS found no short with the lane blocked to
+its edges, and the DRC deck found nothing outside the rules that stock
+blocks break (205,435 markers in 20 such rules, 413 of 2,064 windows). The
+pending list now holds the real misses.
+
+top-route-6b: last repair on the routed top
+-------------------------------------------
+
+The second routing of every data and clock net after the repair moved
+arrivals by up to 80 ps between neighbouring flops, which left the hold
+misses above. A run that kept the clock wires (top-route-7) came out worse,
+-138.1 ps setup at SS and -34.3 ps hold at FF, and was not used. The new
+stage ``8_2_eco`` (``flow/eco_final.tcl``) repairs the extracted top once
+more and routes again only the nets whose pins changed or moved:
+
+==============================  ===================  ===================
+Figure (flow's final report)    top-route-6          top-route-6b
+==============================  ===================  ===================
+setup WNS / TNS at SS           -16.6 / -31.2 ps     -12.6 / -12.9 ps
+hold WNS at FF                  -19.9 ps             +3.7 ps
+hold WNS at SS                  +1.8 ps              +20.0 ps
+slew misses at SS               130 pins             21 pins
+repairs                         n/a                  187 slew buffers,
+                                                     101 hold buffers
+detailed route                  n/a                  0 violations, 2,507
+                                                     nets routed again
+==============================  ===================  ===================
+
+The 21 slew misses left are value feeder ``lane_value_data`` D pins, whose
+nets the routing made far longer than the placement estimate that the
+repair uses for the nets it changes; the repair does not see them.
+
 What is next
 ------------
 
-* Find and fix the pin access at the westmost key macros, then route the top,
-  run the repair stage on the routed database and ``signoff run`` on the top.
-* Measure flat timing, insertion and skew with the routed top. The top's
-  registers (469 to 670 ps) and the lanes' registers (about 640 to 730 ps at
-  SS) are expected to miss the 595 ps and 100 ps targets.
+* Sign off top-route-6b (``signoff run`` was started on it, signoff-top-3).
+* Route the value feeder's detoured nets with the repair seeing the routed
+  wires, and keep the clock nets' routes and slew within 60 ps at TT.
+* Meet the flat insertion and skew targets, which need a faster top trunk.

@@ -1,0 +1,107 @@
+# Last repair on the routed top
+#
+# The repair stage before it routes every data net again, which leaves a
+# few slew, setup and hold misses on the new wires. This stage repairs them
+# on the extracted wires and routes again only the nets that it changed.
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source flow/libraries.tcl
+source flow/$level.settings.tcl
+source flow/clock_report.tcl
+read_db $build/8_1_eco.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# Read the extracted wires at each corner, over placement estimates for the
+# nets that the repair adds
+source flow/tree_constraints.tcl
+estimate_parasitics -placement
+foreach name $corners {
+  read_spef -corner $name $build/8_1_eco.spef
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_final_electrical_before.txt
+
+# Note each routed data net's pins with their cells' masters and places
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# Repair slew, setup and hold with small margins
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Hold the clock tree's cells and sinks in place while legalizing
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend clock_cells $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Remove the wires of every data net whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr changed
+}
+puts "eco_final: wires removed from $changed nets"
+global_route -end_incremental -congestion_report_file $reports/eco_final_congestion.rpt
+
+# Route the changed nets. Where the router finds a pin without an access
+# point (DRT-1231), old wires of untouched nets block it: remove the wires
+# on that pin's cell and route again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_final_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "eco_final: detailed routing failed: $message"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_final: no cell for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_final: wires removed around $pin, attempt [expr {$attempt + 1}]"
+}
+
+write_db $build/8_2_eco.odb

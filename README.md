@@ -10,12 +10,13 @@ and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
 ![Routed lane, run lane-route-1](runs/lane_route.png)
 
-The design is **not signed off**. The lane partition is routed to GDS and its
-full `signoff run` is OPEN on one item (a cycle-0 difference in one random RTL
-compare). The top is placed with its clock tree and globally routed without
-overflow; its detailed routing stops at the pins of two SRAMs, and its GDS
-and full sign-off run are still open
-(see "What is open").
+The design is **not signed off**. Both levels are routed to GDS. The lane's
+full `signoff run` is OPEN on one item that is listed as the tool's (a
+cycle-0 difference in one random RTL compare). The top's full `signoff run`
+(signoff-top-2, on top-route-6) passes DRC, LVS, routing, grid, IR, power,
+equivalence and the gate simulations, and misses setup by 11.3 ps, hold by
+19.9 ps, the clock slew limit on 70 pins and the data slew limit on 130
+pins (see "What is open").
 
 ## Targets and results
 
@@ -32,9 +33,13 @@ and full sign-off run are still open
 | Lane power on the workload | none stated | 22.8 mW at TT | 289270b | signoff-lane-2 |
 | Lane score path stages | 60 to 100% of the period | 57.0% to 99.9%, one stage (qk_reduce) under 60% | 289270b | lane-route-1 |
 | Lane insertion delay | at most 595 ps | 251 to 277 ps at SS, 27 ps skew (lane alone) | 289270b | lane-route-1 |
-| Flat insertion and skew | at most 595 ps, 100 ps | not measured: top not routed | n/a | n/a |
+| Flat insertion and skew | at most 595 ps, 100 ps | see `runs/checks.rst` (checks-final-1) | 11b4fe9 | checks-final-1 |
 | Top global routing | no overflow | 0 (144,049 before the tier channels) | 825013d | top-route-2 |
-| Top sign-off | SIGNOFF PASS | not run: detailed routing open | n/a | top-route-3 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical, levels open (rest passes once stale rows are removed) | 11b4fe9 | signoff-top-2 |
+| Top setup and hold at SS and FF | no negative slack | -11.3 ps setup (2 endpoints), -19.9 ps hold at FF (37) | 11b4fe9 | signoff-top-2 |
+| Top DRC and LVS | clean | clean (205,435 markers in rules that stock blocks break) | 11b4fe9 | signoff-top-2 |
+| Top power on the workload | none stated | 297.6 mW, lanes at 22.8 mW each | 11b4fe9 | signoff-top-2 |
+| Top after the last repair | no negative slack | -12.6 ps setup, +3.7 ps hold at FF, 21 slew pins (flow report) | see `runs/top-route.rst` | top-route-6b |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
 | Lane utilization | 58% | 57.8% placed, 61.6% with the tree and hold buffers | 289270b | lane-route-1 |
@@ -42,7 +47,7 @@ and full sign-off run are still open
 | Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | 289270b | lane-route-1 |
-| Register fanout | at most 24 loads | 1,198 (missed, top value feeder) | 74065ce | checks-placed-1 |
+| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 11b4fe9 | checks-final-1 |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -78,22 +83,26 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- The top's detailed routing, repair on the routed database, GDS and its
-  full `signoff run` have not completed. With the lanes on a 0.432 um grid
-  pin access passes, but detailed routing stopped in its first iteration at
-  DRT-0255 on pins of the two westmost key SRAMs (run top-route-3).
-- Flat timing and flat insertion and skew need the routed top. On the clock
-  tree stage the top's registers are clocked 461 to 657 ps after the port at
-  SS and the lanes' registers about 640 to 730 ps, so the 595 ps insertion
-  and 100 ps skew targets are expected to be missed at SS.
-- The lane's `rtl` check is open: one of 64 random compares differed in
-  cycle 0 at a register without reset (see `signoff/pending`).
-- Register fanout is far over 24 loads at the top's value feeder
-  (`read_block`, 1,198 loads through buffers) and in the lanes (up to 555).
-  Meeting it needs duplicated registers in the RTL.
-- The top's own region is at 22.0% utilization against 53%, because the
+- Top timing (signoff-top-2 on top-route-6): setup -11.3 ps at SS, hold
+  -19.9 ps at FF, clock pin slew up to 125 ps at TT against 60 ps on 70
+  pins, and 130 data pins over the 320 ps slew limit. Routing every net
+  again after the repair on the routed top moved these. The last repair
+  stage (top-route-6b) reads -12.6 ps setup, +3.7 ps hold and 21 slew pins
+  in the flow's own report; its sign-off run (signoff-top-3) had not ended
+  when this was written.
+- The top's `levels` check needs a passing lane run; the lane is OPEN on a
+  tool item (`signoff/pending`).
+- Flat insertion delay and skew: on the routed top (top-route-6b, flow
+  report at SS) the top's registers are clocked 411 to 514 ps after the
+  port and the lanes' clock pins 293 to 378 ps, so with the lane's own 251
+  to 277 ps its registers see about 544 to 655 ps. The 595 ps insertion and
+  100 ps skew targets are missed.
+- Register fanout is far over 24 loads at the top's feeders and in the
+  lanes. Meeting it needs duplicated registers in the RTL.
+- The top's own region is at 24.0% utilization against 53%, because the
   lanes are about twice their planned size.
-- RTL freeze is not declared, since the top's runs are not in.
+- RTL freeze is not declared: the top's sign-off still has timing misses
+  that may call for RTL changes (register fanout).
 - STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a context start right after the last result can be refused.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.

@@ -128,6 +128,69 @@ the extracted wires.
      - 0
      - DRT-0255
      - lanes on a 0.432 um grid, 476.7 x 426.9 um die
+   * - top-route-4
+     - attn_top
+     - final, SRAMs on the M4 tracks
+     - -109.5
+     - -228.1
+     - -5.1 (FF)
+     - 0
+     - 0 (router)
+     - scan outputs across the die
+   * - top-route-5
+     - attn_top
+     - detailed route, scan ports on the nearer edge
+     - -59.4 (groute)
+     - -79.7
+     - -67.3 (groute)
+     - 0
+     - 0 (router)
+     - ECO stopped, abstract fault found
+   * - signoff-top-1
+     - attn_top
+     - partial sign-off of top-route-4
+     - -115.1
+     - n/a
+     - -5.1 (FF)
+     - n/a
+     - 13 LVS shorts
+     - abstract gap at the lane edges
+   * - top-route-6
+     - attn_top
+     - final, whole lane blocked
+     - -16.6
+     - -31.2
+     - -19.9 (FF)
+     - 0
+     - 0 (router)
+     - 3,050 hold buffers
+   * - signoff-top-2
+     - attn_top
+     - full sign-off of top-route-6, SPEF
+     - -11.3
+     - -20.2
+     - -19.9 (FF)
+     - n/a
+     - clean
+     - 5,221 um2 cells, 297.6 mW
+   * - top-route-7
+     - attn_top
+     - final, clock wires kept (not used)
+     - -138.1
+     - -3,687.8
+     - -34.3 (FF)
+     - 0
+     - 0 (router)
+     - worse, dropped
+   * - top-route-6b
+     - attn_top
+     - final after the last repair
+     - -12.6
+     - -12.9
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - 21 slew pins left
    * - bench-1
      - both
      - RTL bench, coverage, mutants
@@ -163,7 +226,7 @@ Pictures: ``lane_place.png`` (lane-place-3), ``top_place.png``
 (top-place-3), ``lane_route.png`` (lane-route-1),
 ``top_route2_congestion.png`` (the congestion map of top-route-2 after one
 congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
-global routing). signoff-lane-2 judged the layout of lane-route-1. The
+global routing) and ``top_route.png`` (top-route-6b, final). signoff-lane-2 judged the layout of lane-route-1. The
 placement runs before lane-place-3 and top-place-3, and top-route-1, kept no
 picture: their databases were overwritten by the next run of the same stage
 before pictures were committed. bench-1, scan-shift-1 and checks-placed-1

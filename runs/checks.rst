@@ -53,3 +53,33 @@ flat_timing         func SS -467.8 ps on lane ``result_valid``     FAIL
 The flat timing miss led to the result collector change of commit ca7d63e.
 On the routed lane the score-path table reads 57.0% to 99.9%
 (lane-route-1). Each check fails with ``checks/run_all.sh --must-fail``.
+
+scan-shift-2 and reset-x-2
+--------------------------
+
+``tests/scan_shift.sh --top`` on the final top netlist of top-route-6 with
+the final lane netlist (commit 11b4fe9): 7 of 7 lane chains and 64 of 64 top
+chains shift, in 331 s. ``tests/reset_x.sh --level gate`` on the same
+netlists passes in 189 s.
+
+checks-final-1
+--------------
+
+``checks/run_all.sh`` on the sign-off netlists and SPEF of signoff-top-2
+(top-route-6) and signoff-lane-2:
+
+==================  =============================================  ========
+Check               Figure                                         Verdict
+==================  =============================================  ========
+utilization         lane 61.6%, top 24.0% (target 53%)             FAIL
+channels            lane channels within 10 um                     PASS
+slvt_share          0% at both levels                              PASS
+register_fanout     1,536 registers over 24 loads                  FAIL
+score_path          worst stage 99.9%, qk_reduce 57.0% (a note)    PASS
+clock_tree          running when this record was written           n/a
+flat_timing         running when this record was written           n/a
+==================  =============================================  ========
+
+``score_path`` reports a stage under the 60% floor only as a note and
+passes. That is a weakness of the script: the table misses the floor.
+

@@ -33,13 +33,13 @@ pins (see "What is open").
 | Lane power on the workload | none stated | 22.8 mW at TT | 289270b | signoff-lane-2 |
 | Lane score path stages | 60 to 100% of the period | 57.0% to 99.9%, one stage (qk_reduce) under 60% | 289270b | lane-route-1 |
 | Lane insertion delay | at most 595 ps | 251 to 277 ps at SS, 27 ps skew (lane alone) | 289270b | lane-route-1 |
-| Flat insertion and skew | at most 595 ps, 100 ps | see `runs/checks.rst` (checks-final-1) | 11b4fe9 | checks-final-1 |
+| Flat insertion and skew | at most 595 ps, 100 ps | about 411 to 655 ps at SS from the flow report (missed) | ac70550 | top-route-6b |
 | Top global routing | no overflow | 0 (144,049 before the tier channels) | 825013d | top-route-2 |
 | Top sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical, levels open (rest passes once stale rows are removed) | 11b4fe9 | signoff-top-2 |
 | Top setup and hold at SS and FF | no negative slack | -11.3 ps setup (2 endpoints), -19.9 ps hold at FF (37) | 11b4fe9 | signoff-top-2 |
 | Top DRC and LVS | clean | clean (205,435 markers in rules that stock blocks break) | 11b4fe9 | signoff-top-2 |
 | Top power on the workload | none stated | 297.6 mW, lanes at 22.8 mW each | 11b4fe9 | signoff-top-2 |
-| Top after the last repair | no negative slack | -12.6 ps setup, +3.7 ps hold at FF, 21 slew pins (flow report) | see `runs/top-route.rst` | top-route-6b |
+| Top after the last repair | no negative slack | -12.6 ps setup, +3.7 ps hold at FF, 21 slew pins (flow report) | ac70550 | top-route-6b |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
 | Lane utilization | 58% | 57.8% placed, 61.6% with the tree and hold buffers | 289270b | lane-route-1 |

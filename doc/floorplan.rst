@@ -115,6 +115,30 @@ hold buffers. The top's 3,776 um2 of placed cells and 11,958 um2 of SRAMs at
 that is a core of 157,735 um2, for example 472.3 x 334.0 um at the measured
 width, against the 472.3 x 422.6 um core that the tier channels need.
 
+With the core margins of each level (1.08 um in the lane and 2.16 um at the
+top) these cores give the following die outlines.
+
+=========  ==============================  ==================  ==============
+Level      Area at the target              Die outline         Built die
+=========  ==============================  ==================  ==============
+attn_lane  9,523 um2 cells at 58%          116.8 x 145.5 um    113.4 x 141.2
+                                                               um
+attn_top   3,776 um2 cells and 11,958 um2  476.6 x 338.3 um    476.7 x 426.9
+           SRAMs at 53%, with 8 lanes                          um
+=========  ==============================  ==================  ==============
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca7d63e. Both levels are routed to GDS from it,
+``signoff run`` has run in full on both, and line and branch coverage pass in
+``make ci``. A later RTL change needs a reason from a report, a review
+finding or a failing test, stated in its commit message.
+
+The register fanout limit of the specification (24 loads) is open. The
+specification takes duplicate registers from placed timing, so they belong to
+the flow after placement and not to the frozen RTL.
+
 Clocks and resets
 -----------------
 

@@ -21,6 +21,10 @@ timing across both levels had missed setup by 143 ps on the layout before
 (top-route-6b), at lane inputs whose slew the lane's timing views did not
 limit. The views now do, and that miss is gone.
 
+The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
+later RTL change needs a reason from a report, a review finding or a failing
+test, stated in its commit message.
+
 ## Targets and results
 
 | Target | Specification | Measured | Commit | Run |
@@ -113,8 +117,6 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   lanes. Meeting it needs duplicated registers in the RTL.
 - The top's own region is at 24.0% utilization against 53%, because the
   lanes are about twice their planned size.
-- RTL freeze is not declared: the top's sign-off still has timing misses
-  that may call for RTL changes (register fanout).
 - STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a context start right after the last result can be refused.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.

@@ -317,6 +317,15 @@ the extracted wires.
      - n/a
      - n/a
      - misses on port paths and one lane output
+   * - lane-rtl-1
+     - attn_lane
+     - ``signoff run --only rtl`` on lane-route-1 (signoff 1.6d)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same single cycle-0 random-compare difference
 
 Records: ``lane-widths-1.rst``, ``lane-place.rst``, ``top-place.rst``,
 ``lane-route.rst`` (with signoff-lane-2), ``top-route.rst`` (with the

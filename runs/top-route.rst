@@ -292,7 +292,13 @@ of top-route-6b, every check, 3,883 s. The tool's own lines::
     figures: setup_slack_ns=-0.0045 hold_slack_ns=-0.000907 power_mw=297.61
 
 The lane's run was repeated as signoff-lane-3 on the same layout, with the
-same single random-compare difference in cycle 0.
+same single random-compare difference in cycle 0. ``signoff run
+signoff/attn_lane.toml --only rtl`` (lane-rtl-1, signoff 1.6d) gave it once
+more::
+
+    OPEN  rtl          5 of 6 items passed, 191 s
+            fail random: 1 differences from the RTL in 64 random runs of
+            20000 cycles: accumulator.update[0].rescale.one_sign in cycle 0
 
 flat-debug-1: where flat timing differs
 ---------------------------------------

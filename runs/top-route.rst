@@ -442,12 +442,94 @@ one lane output path above and clock pin slew misses rose from 70 to 115
 pins. The lane inputs that top-route-6b left at up to 1.45 ns are now
 within the views' 160 ps limit, which sign-off checks too.
 
+top-route-10: mending after the last routing
+--------------------------------------------
+
+The flow of commit 413b8f7 from the database of top-route-9's last repair
+(``8_2_eco``), at 8 threads. Four stages follow that repair, and none of
+them runs repair_timing, which stopped with GRT-0703 wherever a split clock
+net was in the database:
+
+* ``8_3_eco`` (``flow/eco_split.tcl``) read the extraction of 8_2_eco
+  (setup -45.7 ps at SS, hold -3.6 ps at FF, 3 slow data pins, 175 clock
+  sinks over 60 ps at SS), split 2 data nets and 65 clock leaves (sinks
+  over 50 ps at SS, BUFx16f), then put BUFx2 buffers ahead of the data
+  pins short of a 4 ps hold target where setup had room: 583 buffers in
+  five rounds. The placement estimate then read +1.9 ps setup and +4.0 ps
+  hold. Only new cells were legalized, and 505 nets routed again. The
+  router stopped once on DRT-1231 (a register's SI pin behind a new hold
+  buffer); the stage removed the wires on that register and routed again,
+  ending with 150 violations that 64 iterations did not clear, all where
+  hold buffers abut registers in the SRAM channels and the result
+  collector. 1,843 s.
+* ``8_4_clean`` (``flow/route_clean.tcl``) removed the wires of 3,840 nets
+  on the cells within 1.5 um of those violations and routed them again on
+  their stored guides: 0 violations, 995 s. Its final report read setup
+  -16.4 ps at SS and hold -15.5 ps at FF: registers behind a split clock
+  leaf (``late_clock_split_33504`` before ``u_key_feeder/lane_key_data``)
+  got their clock about 20 ps later than the estimate had it.
+* ``8_5_eco`` (``flow/eco_hold.tcl``) put 7 repeaters halfway along the
+  wires of failing setup paths that took over 25 ps, and 24 hold buffers:
+  27 nets routed again, 0 violations, 829 s. ``8_6_clean`` found nothing to
+  clean. Setup stayed at -16.0 ps on the result collector path, whose
+  repeaters sped the wires but added their own delay.
+* ``8_7_vt`` (``flow/vt_swap.tcl``) swapped the 11 regular-threshold cells
+  of that path to their low-threshold twins, which share footprint and pins
+  and need no routing: setup +5.5 ps at SS. 48 s.
+
+==============================  ===================  ===================
+Figure (flow's final report)    top-route-9          top-route-10
+==============================  ===================  ===================
+setup WNS / TNS at SS           -45.7 / -45.7 ps     +5.5 / 0.0 ps
+hold WNS at FF                  -3.6 ps              +4.0 ps
+hold WNS at SS                  +5.4 ps              +16.8 ps
+slew and capacitance misses     3 pins               0
+lane clock pins at SS           295 to 392 ps        295 to 392 ps
+top registers at SS             399 to 557 ps        417 to 527 ps
+SRAM clock pins at SS           not listed           331 to 493 ps
+==============================  ===================  ===================
+
+The picture in ``top_route.png`` is top-route-10's final database.
+
+signoff-top-5: full sign-off of top-route-10
+--------------------------------------------
+
+``signoff run signoff/attn_top.toml -j 8 --record`` on the final database
+of top-route-10 (commit 413b8f7), every check, 3,975 s for DRC. The tool's
+own lines::
+
+    FAIL  electrical  13 of 14 items passed
+                      fail pending/*: nothing fails under the pending row
+                      attn_top:electrical: remove the row
+    FAIL  slack       45 of 46 items passed
+                      fail pending/*: nothing fails under the pending row
+                      attn_top:slack: remove the row
+    OPEN  clocks      slew/func/TT: 87.984 ps (at most 60),
+                      u_value_feeder/lane_value_data[51]$_DFF_P_/CLK;
+                      1 of 5716 pins over
+    OPEN  levels      attn_lane: report.json says OPEN
+    PASS  the other 25 checks; DRC 0 violations (209,079 markers in 20
+          rules that stock blocks break), LVS among them
+    figures: setup_slack_ns=0.005473 hold_slack_ns=0.004473 power_mw=298
+             cell_area_um2=5365.9 wire_length_um=9.8928e+05
+    SIGNOFF FAIL attn_top (not signed off): 25 passed; failed: slack,
+    electrical; open: clocks, levels
+
+Setup (+5.5 ps at SS) and hold (+4.5 ps at FF) pass in every mode, and so
+do the slew, capacitance and fanout limits. The two failures are the
+pending rows of those misses, which this run no longer finds; the rows are
+removed. One clock pin is still over the 60 ps limit at TT, behind a leaf
+buffer far from it.
+
 What is next
 ------------
 
-* Split slow nets once more after the last routing, since each routing
-  makes a few new long ways round (the result collector net above).
-* Split the clock leaves after the timing repair, as in
-  clock-split-trial-1, and mend the hold that this costs.
 * Meet the flat insertion and skew targets, which need a faster top trunk
   and lane clock pins balanced to each other.
+* Estimate split clock nets with their routed layers, so that the hold
+  buffers of the split stage cover the later clock without a second round.
+* The last repair stage (``flow/eco_final.tcl``) looks for the DRT-1231 pin
+  in the error's return value, which holds only the message number, so its
+  retry would stop at once. The new stages read the pin from the log. The
+  stage has not met the error since; it is left unchanged so as not to
+  rebuild its database.

@@ -12,14 +12,14 @@ and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
 The design is **not signed off**. Both levels are routed to GDS. The lane's
 full `signoff run` is OPEN on one item that is listed as the tool's (a
-cycle-0 difference in one random RTL compare, seen again in signoff-lane-3).
-The top's full `signoff run` (signoff-top-4, on top-route-9) passes DRC,
-LVS, routing, grid, IR, power, equivalence and the gate simulations, and
-misses setup by 45.7 ps on one path, hold by 1.4 ps, the clock slew limit
-on 115 pins and the data slew limit on 3 pins (see "What is open"). Flat
-timing across both levels had missed setup by 143 ps on the layout before
-(top-route-6b), at lane inputs whose slew the lane's timing views did not
-limit. The views now do, and that miss is gone.
+cycle-0 difference in one random RTL compare, seen again in signoff-lane-3
+and lane-rtl-1). The top's full `signoff run` (signoff-top-5, on
+top-route-10) meets setup (+5.5 ps) and hold (+4.5 ps) in every mode and
+corner and every data slew limit, and passes DRC, LVS, routing, grid, IR,
+power, equivalence and the gate simulations. One clock pin is over the
+60 ps slew limit at TT, and the `levels` check waits for the lane's run
+(see "What is open"). The run ended FAIL only because two pending rows of
+misses that it no longer found were still listed; they are removed.
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -40,16 +40,17 @@ test, stated in its commit message.
 | Lane power on the workload | none stated | 22.8 mW at TT | 289270b | signoff-lane-2 |
 | Lane score path stages | 60 to 100% of the period | 57.0% to 99.9%, one stage (qk_reduce) under 60% | 289270b | lane-route-1 |
 | Lane insertion delay | at most 595 ps | 251 to 277 ps at SS, 27 ps skew (lane alone) | 289270b | lane-route-1 |
-| Flat insertion and skew | at most 595 ps, 100 ps | 334.1 to 686.8 ps at SS, 352.6 ps skew (missed) | 9d13ee6 | checks-9 |
+| Flat insertion and skew | at most 595 ps, 100 ps | 354.0 to 686.6 ps at SS, 332.6 ps skew (missed) | 413b8f7 | checks-10 |
 | Flat timing | no negative slack | -144.2 ps setup at SS, -19.9 ps hold at FF (missed) | 11b4fe9 | checks-final-1 |
 | Flat timing after the last repair | no negative slack | -143.0 ps setup at SS, +0.7 ps hold at FF (missed) | ac70550 | flat-debug-1 |
-| Flat timing with lane pin limits | no negative slack | -78.3 ps setup at SS, -13.3 ps hold at FF, func mode (missed) | 9d13ee6 | checks-9 |
+| Flat timing with lane pin limits | no negative slack | -59.5 ps setup at SS, -13.8 ps hold at FF, func mode; shift passes (missed) | 413b8f7 | checks-10 |
 | Top global routing | no overflow | 0 (144,049 before the tier channels) | 825013d | top-route-2 |
-| Top sign-off | SIGNOFF PASS | OPEN: slack, clocks, electrical, levels; 25 checks pass | 9d13ee6 | signoff-top-4 |
-| Top setup and hold at SS and FF | no negative slack | -45.7 ps setup (1 endpoint), -1.4 ps hold at FF (2) | 9d13ee6 | signoff-top-4 |
-| Top slew | 320 ps data, 60 ps clock at TT | 3 data pins up to 380 ps, 115 clock pins up to 133.8 ps | 9d13ee6 | signoff-top-4 |
-| Top DRC and LVS | clean | clean (208,314 markers in rules that stock blocks break) | 9d13ee6 | signoff-top-4 |
-| Top power on the workload | none stated | 297.5 mW, lanes at 22.8 mW each | 9d13ee6 | signoff-top-4 |
+| Top sign-off | SIGNOFF PASS | FAIL on two stale pending rows; open: clocks (1 pin), levels; 25 checks pass | 413b8f7 | signoff-top-5 |
+| Top setup and hold at SS and FF | no negative slack | +5.5 ps setup at SS, +4.5 ps hold at FF | 413b8f7 | signoff-top-5 |
+| Top slew | 320 ps data, 60 ps clock at TT | data met; 1 clock pin at 88.0 ps | 413b8f7 | signoff-top-5 |
+| Top DRC and LVS | clean | clean (209,079 markers in rules that stock blocks break) | 413b8f7 | signoff-top-5 |
+| Top power on the workload | none stated | 298.0 mW, lanes at 22.8 mW each | 413b8f7 | signoff-top-5 |
+| Top sign-off of top-route-9 | no negative slack | -45.7 ps setup (1), -1.4 ps hold (2), 3 data and 115 clock slew pins | 9d13ee6 | signoff-top-4 |
 | Top before the lane pin limits | no negative slack | -4.5 ps setup (2), -0.9 ps hold (1), 21 data and 70 clock slew pins | ac70550 | signoff-top-3 |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
@@ -58,7 +59,7 @@ test, stated in its commit message.
 | Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | 289270b | lane-route-1 |
-| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 11b4fe9 | checks-final-1 |
+| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 413b8f7 | checks-10 |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -76,7 +77,7 @@ with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make place-lane` | lane synthesis, scan, floorplan, grid and placement |
 | `make place-top` | the same for the top, after the lane's views |
 | `make final-lane views-lane` | lane clock tree, routing, fill, GDS and its timing views, one corner a session |
-| `make final-top` | the top's clock tree, routing, timing repair on the routed database, fill and GDS |
+| `make final-top` | the top's clock tree, routing, timing repair and mending stages on the routed database, fill and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks below (`make -k signoff` runs past a failure) |
 | `checks/run_all.sh` | own report checks: utilization, channels, SLVT share, register fanout, flat clock tree, flat timing, score-path stages |
 | `tests/scan_shift.sh`, `tests/reset_x.sh` | scan shift through every chain of both levels, and the four-state reset simulation |
@@ -94,30 +95,30 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- Top timing (signoff-top-4 on top-route-9): setup -45.7 ps at SS on one
-  lane output path behind a net that the last routing made long, hold
-  -1.4 ps at FF on 2 scan-in pins, clock pin slew up to 133.8 ps at TT
-  against 60 ps on 115 pins (leaf wires far from their buffer), and 3 data
-  pins over the 320 ps slew limit.
-- Flat timing (`checks/flat_timing.tcl`): the lane's timing views had
-  scalar setup and hold values and no slew limit, so a top net could bring a
-  1.45 ns edge to a lane input unseen, and flat setup missed by 143 ps. The
-  views now state 160 ps at every lane pin, and the top was rebuilt from
-  placement with them (top-route-8 and later, `runs/top-route.rst`). Input
-  port paths also miss in flat timing, since the port budgets there count
-  from a mean clock arrival that includes the lanes' registers.
+- One clock pin of the top is over the 60 ps slew limit at TT (88.0 ps in
+  signoff-top-5), a leaf sink far from its buffer after the split stage's
+  routing.
 - The top's `levels` check needs a passing lane run; the lane is OPEN on a
   tool item (`signoff/pending`).
-- Flat insertion delay and skew (checks-9, top-route-9): 334.1 to 686.8 ps
-  at SS, 352.6 ps skew, against 595 ps and 100 ps. The SRAMs hang early on
-  the register tree and the lanes' clock pins spread by about 97 ps.
-- Splitting slow clock leaves on the routed top stopped the last repair
-  stage's timing repair with GRT-0703, so clock slew is not repaired there.
+- Flat timing (`checks/flat_timing.tcl`, checks-10): func misses setup by
+  59.5 ps at SS and hold by 13.8 ps at FF, on port paths whose budgets count
+  from a mean clock arrival that includes the lanes' later registers. Shift
+  passes at every corner. The lane input miss of top-route-6b, from edges
+  that the lane's views did not limit, is gone since the views state 160 ps
+  at every lane pin (`runs/top-route.rst`).
+- Flat insertion delay and skew (checks-10): 354.0 to 686.6 ps at SS,
+  332.6 ps skew, against 595 ps and 100 ps. The lanes' clock pins spread
+  from 295 to 392 ps at SS and the lane adds about 260 ps.
+- The routed top's mending stages run no timing repair, since
+  repair_timing stopped with GRT-0703 wherever a split clock net was in the
+  database. They buffer, split and swap by their own scripts.
 - Register fanout is far over 24 loads at the top's feeders and in the
-  lanes. Meeting it needs duplicated registers in the RTL.
-- The top's own region is at 24.0% utilization against 53%, because the
+  lanes. The specification takes duplicate registers from placed timing,
+  so they belong in the flow after placement.
+- The top's own region is at 24.2% utilization against 53%, because the
   lanes are about twice their planned size.
-- STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a context start right after the last result can be refused.
+- STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a
+  context start right after the last result can be refused.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.

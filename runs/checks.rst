@@ -151,3 +151,32 @@ checks-9 now passes in flat timing too. The worst func paths are port
 paths as before: ``req_ready`` into the scheduler's clock gate enable at
 SS, and the ``req_data`` output at TT and FF. Their budgets count from a
 mean clock arrival that includes the lanes' later registers.
+
+checks-11
+---------
+
+The same run as checks-10 on the final database and sign-off files of
+top-route-11 (signoff-top-6, commit 8bb4b52), at 3 threads.
+
+=================  ========================================  ========
+Check              Figure                                    Verdict
+=================  ========================================  ========
+utilization        lane 61.6% (target 58%), top 24.2%        FAIL
+                   (target 53%), within 3 points
+channels           lane channels 4.59 to 9.77 um, lane to    pass
+                   macro 16.23 um
+slvt_share         0.0% at both levels                       pass
+register_fanout    1,536 registers over 24 loads             FAIL
+score_path         57.0% to 99.9%, qk_reduce under 60% as    pass
+                   a note
+clock_tree         clk 354.0 to 686.6 ps at SS, 332.6 ps     FAIL
+                   skew; 237.4 to 471.8 ps at FF, 234.4 ps
+flat_timing        func SS setup -59.5 ps (TNS -349.9 ps),   FAIL
+                   hold +9.0 ps
+flat_timing        func TT setup +84.2 ps, hold -1.6 ps      FAIL
+flat_timing        func FF setup +167.6 ps, hold -13.8 ps    FAIL
+flat_timing        shift SS, TT, FF: setup over 3.3 ns,      pass
+                   hold +16.7, +10.9 and +3.5 ps
+=================  ========================================  ========
+
+The second round of mending changed no flat figure by more than 0.1 ps.

@@ -353,25 +353,52 @@ the extracted wires.
      - n/a
      - n/a
      - 3 of 7 pass; flat clock 354.0 to 686.6 ps (missed)
+   * - top-route-11
+     - attn_top
+     - second round of the mending stages, final and GDS
+     - +5.5
+     - 0.0
+     - +4.4 (FF)
+     - n/a
+     - 0 (router)
+     - 2 clock splits and 31 hold buffers more
+   * - signoff-top-6
+     - attn_top
+     - full sign-off of top-route-11
+     - +5.5
+     - 0.0
+     - +4.5 (FF)
+     - n/a
+     - clean
+     - OPEN on levels only; 28 checks pass
+   * - checks-11
+     - both
+     - every own report check, top-route-11, sign-off files
+     - -59.5 (flat)
+     - -349.9
+     - -13.8 (flat, FF)
+     - n/a
+     - n/a
+     - 3 of 7 pass, as checks-10
 
 Records: ``lane-widths-1.rst``, ``lane-place.rst``, ``top-place.rst``,
 ``lane-route.rst`` (with signoff-lane-2), ``top-route.rst`` (with the
 top's sign-off runs, flat-debug-1 and clock-split-trial-1) and
 ``checks.rst`` (bench-1, scan-shift-1, checks-placed-1, checks-final-1,
-checks-9 with flat-debug-2, checks-10).
+checks-9 with flat-debug-2, checks-10, checks-11).
 Pictures: ``lane_place.png`` (lane-place-3), ``top_place.png``
 (top-place-3), ``lane_route.png`` (lane-route-1),
 ``top_route2_congestion.png`` (the congestion map of top-route-2 after one
 congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
-global routing) and ``top_route.png`` (top-route-10, final). signoff-lane-2 judged the layout of lane-route-1. The
+global routing) and ``top_route.png`` (top-route-11, final). signoff-lane-2 judged the layout of lane-route-1. The
 placement runs before lane-place-3 and top-place-3, and top-route-1, kept no
 picture: their databases were overwritten by the next run of the same stage
 before pictures were committed. bench-1, scan-shift-1 and checks-placed-1
 are simulations and reports with no layout of their own, as are the sign-off
 runs, checks-final-1, checks-9 and the two flat-debug runs, which read the
 layouts of the route runs they name. ``top_route.png`` showed top-route-6b
-up to commit 6d329a1, which drew it over with top-route-9, and top-route-9
-up to commit 413b8f7. top-route-8,
+up to commit 6d329a1, which drew it over with top-route-9; top-route-9 up
+to commit 413b8f7, and top-route-10 up to commit 8bb4b52. top-route-8,
 top-route-8a and clock-split-trial-1 kept no picture: the next run of the
 same stages overwrote their databases, and the trial ran in a scratch
 folder that was not drawn.

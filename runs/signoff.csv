@@ -15,16 +15,16 @@ attn_lane,timed_endpoints,39096
 attn_lane,wire_length_um,272270
 attn_top,bench_cycles,24576
 attn_top,bench_scores_per_kcycle,1000
-attn_top,cell_area_um2,5365.88
+attn_top,cell_area_um2,5368.78
 attn_top,core_area_um2,199586
 attn_top,die_area_um2,203471
 attn_top,excepted_endpoints,322
 attn_top,exceptions,16
-attn_top,hold_slack_ns,0.004473
+attn_top,hold_slack_ns,0.004487
 attn_top,max_delays_ns,15.111
 attn_top,period_ns,1.111
-attn_top,power_mw,297.996
-attn_top,setup_slack_ns,0.005473
+attn_top,power_mw,298.018
+attn_top,setup_slack_ns,0.005484
 attn_top,synth_cells,21529
 attn_top,timed_endpoints,31506
-attn_top,wire_length_um,989283
+attn_top,wire_length_um,989323

@@ -489,7 +489,8 @@ top registers at SS             399 to 557 ps        417 to 527 ps
 SRAM clock pins at SS           not listed           331 to 493 ps
 ==============================  ===================  ===================
 
-The picture in ``top_route.png`` is top-route-10's final database.
+The picture in ``top_route.png`` showed top-route-10's final database up to
+commit 8bb4b52, and now shows top-route-11's.
 
 signoff-top-5: full sign-off of top-route-10
 --------------------------------------------
@@ -520,6 +521,59 @@ do the slew, capacitance and fanout limits. The two failures are the
 pending rows of those misses, which this run no longer finds; the rows are
 removed. One clock pin is still over the 60 ps limit at TT, behind a leaf
 buffer far from it.
+
+top-route-11: a second round of mending
+---------------------------------------
+
+The flow of commit 8bb4b52 runs the same stages once more on the database
+of top-route-10 (``8_7_vt``), at 8 threads:
+
+* ``8_8_eco`` (the split stage) found 3 clock sinks over 60 ps at SS on the
+  extraction of top-route-10, split 2 clock leaves and put 30 hold buffers
+  ahead of data pins short of 4 ps; 18 nets routed again, 0 violations,
+  862 s. ``8_9_clean`` had nothing to clean.
+* ``8_10_eco`` (the hold and long-wire stage) found no failing setup path
+  and 1 data pin 0.4 ps short of the hold target; 1 hold buffer, 909 s,
+  most of it the router's pin access over the whole top. ``8_11_clean``
+  had nothing to clean and ``8_12_vt`` nothing to swap.
+
+==============================  ===================  ===================
+Figure (flow's final report)    top-route-10         top-route-11
+==============================  ===================  ===================
+setup WNS / TNS at SS           +5.5 / 0.0 ps        +5.5 / 0.0 ps
+hold WNS at FF                  +4.0 ps              +4.4 ps
+clock sinks over 60 ps at SS    3                    0
+slew and capacitance misses     0                    0
+top registers at SS             417 to 527 ps        417 to 525 ps
+==============================  ===================  ===================
+
+This time the split clock leaves reached their sinks as the estimate had
+them, so no hold miss followed.
+
+signoff-top-6: full sign-off of top-route-11
+--------------------------------------------
+
+``signoff run signoff/attn_top.toml -j 8 --record`` on the final database
+of top-route-11 (commit 8bb4b52, the pending list without the clock row),
+every check, 4,035 s for DRC. The tool's own lines::
+
+    PASS  slack       45 of 45 items passed
+    PASS  clocks      16 of 16 items passed
+    PASS  electrical  13 of 13 items passed
+    PASS  drc         3 of 3 items passed
+    PASS  lvs         7 of 7 items passed
+    OPEN  levels      attn_lane: build/signoff/attn_lane/report.json says
+                      OPEN
+    figures: setup_slack_ns=0.005484 hold_slack_ns=0.004487 power_mw=298.02
+             cell_area_um2=5368.8 wire_length_um=9.8932e+05
+    SIGNOFF OPEN attn_top (not signed off): 28 passed; open: levels
+
+Every check of the top passes but ``levels``, which waits for the lane's
+run. The slowest clock pin is at 46.0 ps at TT. DRC found 0 violations, with
+209,076 markers in the 20 rules that stock blocks break, in the 413 of 2,064
+windows that the deck ran on. The clock's port skew at SS is 55.4 ps against
+55.6 ps, so any later change near the scheduler's ``req_data`` registers
+can break it.
 
 What is next
 ------------

@@ -13,13 +13,12 @@ and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 The design is **not signed off**. Both levels are routed to GDS. The lane's
 full `signoff run` is OPEN on one item that is listed as the tool's (a
 cycle-0 difference in one random RTL compare, seen again in signoff-lane-3
-and lane-rtl-1). The top's full `signoff run` (signoff-top-5, on
-top-route-10) meets setup (+5.5 ps) and hold (+4.5 ps) in every mode and
-corner and every data slew limit, and passes DRC, LVS, routing, grid, IR,
-power, equivalence and the gate simulations. One clock pin is over the
-60 ps slew limit at TT, and the `levels` check waits for the lane's run
-(see "What is open"). The run ended FAIL only because two pending rows of
-misses that it no longer found were still listed; they are removed.
+and lane-rtl-1). The top's full `signoff run` (signoff-top-6, on
+top-route-11) is OPEN only on `levels`, which waits for the lane's run: it
+meets setup (+5.5 ps) and hold (+4.5 ps) in every mode and corner, the
+clock and data slew limits, and passes DRC, LVS, routing, grid, IR, power,
+equivalence and the gate simulations. Flat timing across both levels and
+the flat clock targets still miss (see "What is open").
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -40,16 +39,17 @@ test, stated in its commit message.
 | Lane power on the workload | none stated | 22.8 mW at TT | 289270b | signoff-lane-2 |
 | Lane score path stages | 60 to 100% of the period | 57.0% to 99.9%, one stage (qk_reduce) under 60% | 289270b | lane-route-1 |
 | Lane insertion delay | at most 595 ps | 251 to 277 ps at SS, 27 ps skew (lane alone) | 289270b | lane-route-1 |
-| Flat insertion and skew | at most 595 ps, 100 ps | 354.0 to 686.6 ps at SS, 332.6 ps skew (missed) | 413b8f7 | checks-10 |
+| Flat insertion and skew | at most 595 ps, 100 ps | 354.0 to 686.6 ps at SS, 332.6 ps skew (missed) | 8bb4b52 | checks-11 |
 | Flat timing | no negative slack | -144.2 ps setup at SS, -19.9 ps hold at FF (missed) | 11b4fe9 | checks-final-1 |
 | Flat timing after the last repair | no negative slack | -143.0 ps setup at SS, +0.7 ps hold at FF (missed) | ac70550 | flat-debug-1 |
-| Flat timing with lane pin limits | no negative slack | -59.5 ps setup at SS, -13.8 ps hold at FF, func mode; shift passes (missed) | 413b8f7 | checks-10 |
+| Flat timing with lane pin limits | no negative slack | -59.5 ps setup at SS, -13.8 ps hold at FF, func mode; shift passes (missed) | 8bb4b52 | checks-11 |
 | Top global routing | no overflow | 0 (144,049 before the tier channels) | 825013d | top-route-2 |
-| Top sign-off | SIGNOFF PASS | FAIL on two stale pending rows; open: clocks (1 pin), levels; 25 checks pass | 413b8f7 | signoff-top-5 |
-| Top setup and hold at SS and FF | no negative slack | +5.5 ps setup at SS, +4.5 ps hold at FF | 413b8f7 | signoff-top-5 |
-| Top slew | 320 ps data, 60 ps clock at TT | data met; 1 clock pin at 88.0 ps | 413b8f7 | signoff-top-5 |
-| Top DRC and LVS | clean | clean (209,079 markers in rules that stock blocks break) | 413b8f7 | signoff-top-5 |
-| Top power on the workload | none stated | 298.0 mW, lanes at 22.8 mW each | 413b8f7 | signoff-top-5 |
+| Top sign-off | SIGNOFF PASS | OPEN on levels only (the lane's tool item); 28 checks pass | 8bb4b52 | signoff-top-6 |
+| Top setup and hold at SS and FF | no negative slack | +5.5 ps setup at SS, +4.5 ps hold at FF | 8bb4b52 | signoff-top-6 |
+| Top slew | 320 ps data, 60 ps clock at TT | met; slowest clock pin 46.0 ps | 8bb4b52 | signoff-top-6 |
+| Top DRC and LVS | clean | clean (209,076 markers in rules that stock blocks break) | 8bb4b52 | signoff-top-6 |
+| Top power on the workload | none stated | 298.0 mW, lanes at 22.8 mW each | 8bb4b52 | signoff-top-6 |
+| Top sign-off of top-route-10 | no negative slack | +5.5 ps setup, +4.5 ps hold; 1 clock pin at 88.0 ps | 413b8f7 | signoff-top-5 |
 | Top sign-off of top-route-9 | no negative slack | -45.7 ps setup (1), -1.4 ps hold (2), 3 data and 115 clock slew pins | 9d13ee6 | signoff-top-4 |
 | Top before the lane pin limits | no negative slack | -4.5 ps setup (2), -0.9 ps hold (1), 21 data and 70 clock slew pins | ac70550 | signoff-top-3 |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
@@ -59,7 +59,7 @@ test, stated in its commit message.
 | Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | 289270b | lane-route-1 |
-| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 413b8f7 | checks-10 |
+| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 8bb4b52 | checks-11 |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -95,20 +95,20 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- One clock pin of the top is over the 60 ps slew limit at TT (88.0 ps in
-  signoff-top-5), a leaf sink far from its buffer after the split stage's
-  routing.
 - The top's `levels` check needs a passing lane run; the lane is OPEN on a
   tool item (`signoff/pending`).
-- Flat timing (`checks/flat_timing.tcl`, checks-10): func misses setup by
+- Flat timing (`checks/flat_timing.tcl`, checks-11): func misses setup by
   59.5 ps at SS and hold by 13.8 ps at FF, on port paths whose budgets count
   from a mean clock arrival that includes the lanes' later registers. Shift
   passes at every corner. The lane input miss of top-route-6b, from edges
   that the lane's views did not limit, is gone since the views state 160 ps
   at every lane pin (`runs/top-route.rst`).
-- Flat insertion delay and skew (checks-10): 354.0 to 686.6 ps at SS,
+- Flat insertion delay and skew (checks-11): 354.0 to 686.6 ps at SS,
   332.6 ps skew, against 595 ps and 100 ps. The lanes' clock pins spread
   from 295 to 392 ps at SS and the lane adds about 260 ps.
+- The top's port skew at SS is 55.4 ps against its limit of 55.6 ps
+  (signoff-top-6), so a change near the scheduler's `req_data` registers
+  can break it.
 - The routed top's mending stages run no timing repair, since
   repair_timing stopped with GRT-0703 wherever a split clock net was in the
   database. They buffer, split and swap by their own scripts.

@@ -237,3 +237,37 @@ workload run, and SRAM power is taken as 3 mW per 256x64 macro and 2 mW per
 128x64 macro.
 
 At most 28% of the cells at each level are SLVT.
+
+Closing the routed top
+----------------------
+
+The top is repaired on its extracted wires after detailed routing, since
+each routing takes a few nets the long way round. The stages run in this
+order, each from the database and extraction of the one before.
+
+============  =====================  ==========================================
+Stage         Script                 What it does
+============  =====================  ==========================================
+8_1_eco       ``eco.tcl``            slew, setup and hold repair, then every
+                                     net routed again
+8_2_eco       ``eco_final.tcl``      the same repair, routing only the changed
+                                     nets
+8_3_eco       ``eco_split.tcl``      buffers at slow data pins and clock sinks,
+                                     hold buffers for the later clock edges
+8_4_clean     ``route_clean.tcl``    wires removed and routed again around
+                                     violations that the router left
+8_5_eco       ``eco_hold.tcl``       repeaters on slow wires of failing setup
+                                     paths, hold buffers
+8_6_clean     ``route_clean.tcl``    as 8_4_clean
+8_7_vt        ``vt_swap.tcl``        low-threshold twins on failing setup
+                                     paths, with no new wires
+8_8 to 8_12   the same scripts       a second round of 8_3 to 8_7
+============  =====================  ==========================================
+
+From 8_3 on, no stage runs repair_timing. With a split clock net in the
+database it stopped with GRT-0703 in the global router's incremental mode,
+so these stages insert buffers and swap cells by their own scripts and
+legalize only the new cells. You find each stage's log in
+``build/attn_top/logs/`` and its slack before and after in the lines that
+begin with the script's name. Runs top-route-10 and top-route-11 in
+``runs/top-route.rst`` give the figures of each stage.

@@ -180,3 +180,9 @@ flat_timing        shift SS, TT, FF: setup over 3.3 ns,      pass
 =================  ========================================  ========
 
 The second round of mending changed no flat figure by more than 0.1 ps.
+
+``tests/scan_shift.sh`` on the final lane netlist and the final top netlist
+of top-route-11: 7 of 7 lane chains and 64 of 64 top chains shift, in
+212 s, with the hold buffers that the mending stages put ahead of scan-in
+pins. ``tests/reset_x.sh --level both`` on the same netlists passes on the
+RTL and the gate netlists in 170 s.

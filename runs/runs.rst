@@ -373,7 +373,7 @@ the extracted wires.
      - OPEN on levels only; 28 checks pass
    * - checks-11
      - both
-     - every own report check, top-route-11, sign-off files
+     - every own report check, scan shift and reset, top-route-11
      - -59.5 (flat)
      - -349.9
      - -13.8 (flat, FF)
@@ -390,7 +390,8 @@ Pictures: ``lane_place.png`` (lane-place-3), ``top_place.png``
 (top-place-3), ``lane_route.png`` (lane-route-1),
 ``top_route2_congestion.png`` (the congestion map of top-route-2 after one
 congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
-global routing) and ``top_route.png`` (top-route-11, final). signoff-lane-2 judged the layout of lane-route-1. The
+global routing) and ``top_route10.png`` (top-route-10, final) and ``top_route.png``
+(top-route-11, final). signoff-lane-2 judged the layout of lane-route-1. The
 placement runs before lane-place-3 and top-place-3, and top-route-1, kept no
 picture: their databases were overwritten by the next run of the same stage
 before pictures were committed. bench-1, scan-shift-1 and checks-placed-1

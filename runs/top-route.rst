@@ -489,8 +489,9 @@ top registers at SS             399 to 557 ps        417 to 527 ps
 SRAM clock pins at SS           not listed           331 to 493 ps
 ==============================  ===================  ===================
 
-The picture in ``top_route.png`` showed top-route-10's final database up to
-commit 8bb4b52, and now shows top-route-11's.
+The picture of top-route-10's final database is ``top_route10.png``.
+``top_route.png`` showed it up to commit 8bb4b52 and now shows
+top-route-11's.
 
 signoff-top-5: full sign-off of top-route-10
 --------------------------------------------

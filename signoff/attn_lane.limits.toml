@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: 9,523 um2 of routed cells at 58% with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 17000

@@ -69,3 +69,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_scores_per_kcycle"
 min = 900
+
+# Outline at RTL freeze: own cells and SRAMs at 53% of the core less the lanes
+[[goal]]
+figure = "die_area_um2"
+max = 161300

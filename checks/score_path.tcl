@@ -4,7 +4,7 @@
 # Inputs: ATTN_LANE_NETLIST and the lane's SPEF at the corner (the sign-off
 # files by default), none with PARASITICS=none
 # Settings: SCORE_CORNER (SS), CLOCKS (propagated, or ideal before clock trees)
-# Limits: STAGE_MAX_PCT (100) fails a stage, STAGE_MIN_PCT (60) notes one
+# Limits: a stage over STAGE_MAX_PCT (100) or under STAGE_MIN_PCT (60) fails
 #
 # A stage is the set of registers that capture one pipeline step, found by
 # the names that synthesis gives the flops (the wire each flop drives, in
@@ -25,7 +25,7 @@ set corner [setting SCORE_CORNER SS]
 set stages {
   input            "key and query in"      {^control/(k_slice|query|beat_valid|beat_key_first|beat_key_last|key_index_q|key_chunk_start_q|join_q)$}
   qk_product       "QK tree"               {^score_tree/one_(product|exponent|sign|largest|nan)$}
-  qk_align         "QK tree"               {^score_tree/(two_term|two_negatives|two_largest|two_nan|term_tree\.level_rows)$}
+  qk_align         "QK tree"               {^score_tree/two_(magnitude|sign|largest|nan)$}
   qk_reduce        "QK tree"               {^score_tree/three_(rows|largest|nan)$}
   qk_sum           "QK tree"               {^score_tree/(four_value|four_nan|slice_value|slice_extended|slice_nan|position)$}
   score_total      "score accumulator"     {^accumulator_score/(total|total_nan|total_row_first|magnitude_trailing\.padded)$}
@@ -110,7 +110,7 @@ set register_clocks [all_registers -clock_pins]
 
 # Time each stage
 set failures 0
-set notes {}
+set short 0
 puts [format "%-16s %-20s %6s %10s %8s %7s  %s" stage unit flops "slack ps" "used ps" share "worst path"]
 foreach {stage unit pattern} $stages {
   if {![dict exists $members $stage]} {
@@ -136,15 +136,13 @@ foreach {stage unit pattern} $stages {
     incr failures
     set mark " FAIL"
   } elseif {$stage ne "input" && $share < $min_share} {
-    lappend notes [format "%s at %.1f%%, under %.0f%% of the period" $stage $share $min_share]
-    set mark " note"
+    incr failures
+    incr short
+    set mark " FAIL"
   }
   puts [format "%-16s %-20s %6d %10.1f %8.1f %6.1f%%  %s -> %s%s" $stage $unit [llength $registers] $slack $used $share $start $end $mark]
 }
 
-# List the short stages, then judge
-foreach note $notes {
-  puts "$check: note, $note"
-}
-puts "$check: stages under $min_share% [llength $notes], over $max_share% $failures"
+# Judge both limits
+puts "$check: stages under $min_share% $short, over $max_share% [expr {$failures - $short}]"
 verdict $check $failures

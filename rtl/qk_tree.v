@@ -94,17 +94,39 @@ module qk_tree (
     one_nan <= (|query_nan) | (|key_nan);
   end
 
-  // Align each product to the largest exponent with 8 guard bits, and
-  // invert negative terms. The tree adds the count of inverted terms.
-  wire [21*W-1:0] term;
+  // Align each product to the largest exponent with 8 guard bits
+  wire [16*W-1:0] magnitude;
 
   generate
     for (i = 0; i < W; i = i + 1) begin : align
       wire [4:0]  distance = one_largest - one_exponent[5*i +: 5];
       wire [15:0] shifted = {one_product[8*i +: 8], 8'd0} >> distance[3:0];
-      wire [15:0] magnitude = distance[4] ? 16'd0 : shifted;
 
-      assign term[21*i +: 21] = {5'd0, magnitude} ^ {21{one_sign[i]}};
+      assign magnitude[16*i +: 16] = distance[4] ? 16'd0 : shifted;
+    end
+  endgenerate
+
+  // Register the aligned magnitudes with their signs
+  reg [16*W-1:0] two_magnitude;
+  reg [W-1:0]    two_sign;
+  reg [4:0]      two_largest;
+  reg            two_nan;
+
+  always @(posedge clk) begin
+    two_magnitude <= magnitude;
+    two_sign <= one_sign;
+    two_largest <= one_largest;
+    two_nan <= one_nan;
+  end
+
+  // Invert negative terms. The tree adds the count of inverted terms. Both
+  // sit in this stage and not in the alignment, so that the reduction step
+  // uses at least 60% of the period.
+  wire [21*W-1:0] term;
+
+  generate
+    for (i = 0; i < W; i = i + 1) begin : invert
+      assign term[21*i +: 21] = {5'd0, two_magnitude[16*i +: 16]} ^ {21{two_sign[i]}};
     end
   endgenerate
 
@@ -115,21 +137,8 @@ module qk_tree (
   always @(*) begin
     negatives = 5'd0;
     for (term_index = 0; term_index < W; term_index = term_index + 1) begin
-      negatives = negatives + {4'd0, one_sign[term_index]};
+      negatives = negatives + {4'd0, two_sign[term_index]};
     end
-  end
-
-  // Register the terms
-  reg [21*W-1:0] two_term;
-  reg [4:0]      two_negatives;
-  reg [4:0]      two_largest;
-  reg            two_nan;
-
-  always @(posedge clk) begin
-    two_term <= term;
-    two_negatives <= negatives;
-    two_largest <= one_largest;
-    two_nan <= one_nan;
   end
 
   // Reduce the terms and the correction to two rows
@@ -140,7 +149,7 @@ module qk_tree (
     .WIDTH(21),
     .OUTPUTS(2)
   ) term_tree (
-    .rows({{16'd0, two_negatives}, two_term}),
+    .rows({{16'd0, negatives}, term}),
     .sums(reduced)
   );
 

@@ -340,27 +340,24 @@ module attn_top (
   );
 
   // Hold busy through a lane's read-out. A lane drops row_active when its row
-  // retires and raises result_valid only after the read-out, which starts one
-  // block period after the last value pass and lasts one more, or starts when
-  // its output buffer empties. The guard covers both with a margin.
-  localparam integer PERIOD = 512 / LANE_WIDTH;
-  localparam integer GUARD_CYCLES = 2 * PERIOD + `ATTN_VALUE_OFFSET + 32;
-
+  // retires and raises result_valid only after the read-out, so a flag per lane
+  // spans that gap. A row that joins where another retires keeps row_active
+  // high, but the join rule has emptied the buffer, so the retired row's result
+  // is valid well before the new row retires.
   reg [7:0] result_valid_sample;
-  reg [8:0] readout_guard;
+  reg [7:0] result_owed;
 
-  wire lane_went_quiet = |((row_active_sample & ~lane_row_active) | (result_valid_sample & ~lane_result_valid));
+  wire [7:0] row_retired = row_active_sample & ~lane_row_active;
+  wire [7:0] result_raised = ~result_valid_sample & lane_result_valid;
 
+  // Owe a result from retire until valid
   always @(posedge clk) begin
     if (!reset_n) begin
       result_valid_sample <= 8'd0;
-      readout_guard <= 9'd0;
+      result_owed <= 8'd0;
     end else begin
       result_valid_sample <= lane_result_valid;
-      if (lane_went_quiet)
-        readout_guard <= GUARD_CYCLES[8:0];
-      else if (readout_guard != 9'd0)
-        readout_guard <= readout_guard - 9'd1;
+      result_owed <= row_retired | (result_owed & ~result_raised);
     end
   end
 
@@ -371,7 +368,7 @@ module attn_top (
     if (!reset_n)
       busy_state <= 1'b0;
     else
-      busy_state <= stage_busy | collect_busy | (|next_loaded_sample) | (|row_active_sample) | (readout_guard != 9'd0);
+      busy_state <= stage_busy | collect_busy | (|next_loaded_sample) | (|row_active_sample) | (|result_owed);
   end
 
   assign busy = busy_state;

@@ -441,6 +441,7 @@ module attn_top_tb;
 
   int res_ready_percent;
   bit res_hold;
+  bit res_hold_last;
   int result_beat;
   logic [127:0] result_words [0:8];
   bit res_was_stalled;
@@ -449,6 +450,11 @@ module attn_top_tb;
   longint res_beats;
   int result_mismatches;
   longint result_head_cycle;
+
+  // Find whether the sink holds the last beat of the last pending result
+  function automatic bit holding_last_beat();
+    return res_hold_last && result_beat == 8 && pending_row.num() == 1;
+  endfunction
 
   // Compare one result with the model's beats for its tag and join chunk
   function automatic void check_result();
@@ -534,7 +540,7 @@ module attn_top_tb;
       res_was_stalled = res_valid && !res_ready;
       res_last_data = res_data;
       ready_run = res_ready ? ready_run + 1 : 0;
-      res_ready <= !res_hold && chance(res_ready_percent);
+      res_ready <= !res_hold && !holding_last_beat() && chance(res_ready_percent);
     end
   end
 
@@ -898,6 +904,7 @@ module attn_top_tb;
     row_gap_percent = row_gap;
     res_ready_percent = res_ready_chance;
     res_hold = 1'b0;
+    res_hold_last = 1'b0;
   endtask
 
   // Resets
@@ -1192,6 +1199,95 @@ module attn_top_tb;
     send_rows(0, set_rows);
     wait_results(60 * set_chunks * CHUNK_CYCLES + 10000, "r5b");
     wait_idle("r5b");
+    expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS count");
+    restart_after_last_result();
+  endtask
+
+  // The last beat of the last result leaves at a clk edge, and from that
+  // edge no next-query register is loaded, no row is active and no result
+  // waits, so the block is idle and a context start must be taken. A read
+  // is done in the compute domain after its request, raised at a cfg_clk
+  // edge after that beat, has crossed into clk, so the first read already
+  // sees the idle block. The specification gives the busy bit no cycle
+  // count, so one more read is allowed for a flag registered a few cycles
+  // behind the lanes and the result port. One read takes about 46 ns, near
+  // 12 cfg_clk cycles, so the second one samples STATUS about 50 ns (45 clk
+  // cycles) after the last beat, whatever W is.
+  localparam int IDLE_READS = 2;
+
+  // R5 context start at the cycle after the last result left
+  task automatic restart_after_last_result();
+    logic [31:0] status;
+    longint last_cycle;
+    realtime last_time;
+    realtime read_time [IDLE_READS];
+    longint deadline;
+    longint target;
+    int reads;
+
+    // Hold the last beat of the last of four results
+    traffic(400, 10, 100, 0, 100);
+    res_hold_last = 1'b1;
+    send_rows(0, 4);
+    deadline = cycle + longint'(20 * set_chunks * CHUNK_CYCLES);
+    while (!(res_valid && !res_ready && holding_last_beat()) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!holding_last_beat()) begin
+      fail("r5c: the last beat of the last result was never held");
+    end
+
+    // Refuse a context start while that beat waits
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h3, "r5c: busy while the last beat waits");
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    expect_register(ADDRESS_STATUS, 32'h3, 32'h3, "r5c: context start refused while the last beat waits");
+    clear_refused();
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h3, "r5c: refused cleared while the last beat waits");
+    res_hold_last = 1'b0;
+    wait_results(10 * CHUNK_CYCLES, "r5c held beat");
+    wait_idle("r5c held beat");
+
+    // Run four rows with res_ready high and wait for the last handshake
+    target = results_received + 4;
+    send_rows(0, 4);
+    deadline = cycle + longint'(20 * set_chunks * CHUNK_CYCLES);
+    wait (results_received >= target || cycle >= deadline);
+    if (results_received < target) begin
+      fail($sformatf("r5c: %0d of 4 results after %0d cycles", results_received + 4 - target,
+                     20 * set_chunks * CHUNK_CYCLES));
+    end
+    last_time = $realtime;
+    last_cycle = cycle;
+
+    // Poll STATUS.busy, then start the context at once
+    reads = 0;
+    do begin
+      read_status(status);
+      read_time[reads] = $realtime - last_time;
+      reads = reads + 1;
+    end while (status[STATUS_BUSY] && reads < IDLE_READS);
+    note($sformatf("r5c: STATUS 0x%08x in read %0d, which ended %0.1f ns (%0d cycles) after the last beat",
+                   status, reads, read_time[reads - 1], cycle - last_cycle));
+    if (status[STATUS_BUSY]) begin
+      fail($sformatf("r5c: STATUS.busy set in %0d reads ending %0.1f ns after the last result left an idle block",
+                     reads, read_time[reads - 1]));
+    end
+    dma_context_start(set_chunks);
+    cfg_write_register(ADDRESS_CHUNKS, 32'(set_chunks));
+    read_status(status);
+    if (status[STATUS_REFUSED] || status[STATUS_RING_READY]) begin
+      fail($sformatf("r5c: STATUS 0x%08x after a start at the cycle after the last result, expected taken and empty ring",
+                     status));
+    end
+
+    // Run the set on the new context
+    wait_ring_ready();
+    send_rows(0, set_rows);
+    wait_results(60 * set_chunks * CHUNK_CYCLES + 10000, "r5c");
+    wait_idle("r5c");
+    if (dma_requests != longint'(set_chunks)) begin
+      fail($sformatf("r5c: %0d chunk requests after the start, expected %0d", dma_requests, set_chunks));
+    end
     expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS count");
   endtask
 

@@ -120,8 +120,6 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The routed lane is at 61.6% utilization against 58% within 3 points
   (checks-11): it was placed at 57.8%, and the clock tree and hold buffers
   add the rest.
-- STATUS.busy is held up to 2P + 48 cycles after a lane goes quiet, so a
-  context start right after the last result can be refused.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.

@@ -22,7 +22,7 @@ CORNERS ?= SS FF
 # Routed database of each level that the final stage takes: the detailed
 # route, or the last repair on it
 LANE_ROUTED ?= 8_droute
-TOP_ROUTED ?= 8_12_vt
+TOP_ROUTED ?= 8_2_eco
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM := offscreen
@@ -231,53 +231,6 @@ $(TOP)/8_2_eco.odb: $(TOP)/8_1_eco.odb $(TOP)/8_1_eco.spef flow/eco_final.tcl fl
 
 $(TOP)/8_2_eco.spef: $(TOP)/8_2_eco.odb flow/extract.tcl
 	$(call stage,$(TOP),8_2_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_2_eco $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_3_eco.odb: $(TOP)/8_2_eco.odb $(TOP)/8_2_eco.spef flow/eco_split.tcl flow/net_split.tcl
-	$(call stage,$(TOP),8_3_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_2_eco ECO_OUTPUT=8_3_eco $(OPENROAD) flow/eco_split.tcl)
-
-$(TOP)/8_4_clean.odb: $(TOP)/8_3_eco.odb flow/route_clean.tcl
-	$(call stage,$(TOP),8_4_clean,LANE_DIR=$(LANE) CLEAN_INPUT=8_3_eco CLEAN_OUTPUT=8_4_clean CLEAN_MARKERS=eco_split_drc.rpt $(OPENROAD) flow/route_clean.tcl)
-
-$(TOP)/8_4_clean.spef: $(TOP)/8_4_clean.odb flow/extract.tcl
-	$(call stage,$(TOP),8_4_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_4_clean $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_5_eco.odb: $(TOP)/8_4_clean.odb $(TOP)/8_4_clean.spef flow/eco_hold.tcl
-	$(call stage,$(TOP),8_5_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_4_clean ECO_OUTPUT=8_5_eco $(OPENROAD) flow/eco_hold.tcl)
-
-$(TOP)/8_6_clean.odb: $(TOP)/8_5_eco.odb flow/route_clean.tcl
-	$(call stage,$(TOP),8_6_clean,LANE_DIR=$(LANE) CLEAN_INPUT=8_5_eco CLEAN_OUTPUT=8_6_clean CLEAN_MARKERS=eco_hold_drc.rpt $(OPENROAD) flow/route_clean.tcl)
-
-$(TOP)/8_6_clean.spef: $(TOP)/8_6_clean.odb flow/extract.tcl
-	$(call stage,$(TOP),8_6_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_6_clean $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_7_vt.odb: $(TOP)/8_6_clean.odb $(TOP)/8_6_clean.spef flow/vt_swap.tcl
-	$(call stage,$(TOP),8_7_vt,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" SWAP_INPUT=8_6_clean SWAP_OUTPUT=8_7_vt $(OPENROAD) flow/vt_swap.tcl)
-
-# A second round of the same mending for the clock sinks that the first
-# round's routing left slow
-$(TOP)/8_7_vt.spef: $(TOP)/8_7_vt.odb flow/extract.tcl
-	$(call stage,$(TOP),8_7_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_7_vt $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_8_eco.odb: $(TOP)/8_7_vt.odb $(TOP)/8_7_vt.spef flow/eco_split.tcl flow/net_split.tcl
-	$(call stage,$(TOP),8_8_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_7_vt ECO_OUTPUT=8_8_eco $(OPENROAD) flow/eco_split.tcl)
-
-$(TOP)/8_9_clean.odb: $(TOP)/8_8_eco.odb flow/route_clean.tcl
-	$(call stage,$(TOP),8_9_clean,LANE_DIR=$(LANE) CLEAN_INPUT=8_8_eco CLEAN_OUTPUT=8_9_clean CLEAN_MARKERS=eco_split_drc.rpt $(OPENROAD) flow/route_clean.tcl)
-
-$(TOP)/8_9_clean.spef: $(TOP)/8_9_clean.odb flow/extract.tcl
-	$(call stage,$(TOP),8_9_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_9_clean $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_10_eco.odb: $(TOP)/8_9_clean.odb $(TOP)/8_9_clean.spef flow/eco_hold.tcl
-	$(call stage,$(TOP),8_10_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_9_clean ECO_OUTPUT=8_10_eco $(OPENROAD) flow/eco_hold.tcl)
-
-$(TOP)/8_11_clean.odb: $(TOP)/8_10_eco.odb flow/route_clean.tcl
-	$(call stage,$(TOP),8_11_clean,LANE_DIR=$(LANE) CLEAN_INPUT=8_10_eco CLEAN_OUTPUT=8_11_clean CLEAN_MARKERS=eco_hold_drc.rpt $(OPENROAD) flow/route_clean.tcl)
-
-$(TOP)/8_11_clean.spef: $(TOP)/8_11_clean.odb flow/extract.tcl
-	$(call stage,$(TOP),8_11_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_11_clean $(OPENROAD) flow/extract.tcl)
-
-$(TOP)/8_12_vt.odb: $(TOP)/8_11_clean.odb $(TOP)/8_11_clean.spef flow/vt_swap.tcl
-	$(call stage,$(TOP),8_12_vt,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" SWAP_INPUT=8_11_clean SWAP_OUTPUT=8_12_vt $(OPENROAD) flow/vt_swap.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

@@ -165,21 +165,33 @@ The flow builds the trees as follows.
 
 * The lane's tree is built by the tree builder from the lane's clock pin with
   BUFx12f buffers and a BUFx16f root, estimated on M5, whose resistance is
-  about a third of the platform's default clock wire.
+  about a third of the platform's default clock wire. The clock pin is fixed
+  in the middle of the lane's south edge, so that the tree starts from the
+  middle of the lane and the top reaches every lane over the same length.
 * At the top, a BUFx24 stands right at the clock port. The tree builder makes
   the register tree with the SRAMs' and lanes' clock pins taken off it, since
   it would otherwise put them on a macro tree of their own.
 * Each SRAM is then hung on a leaf net of the register tree within 40 um of
   its pin, the one whose arrival is nearest the registers' mean.
-* The lanes are fed by eight branches of their own from the port's buffer,
-  over a repeated trunk to the middle of the lanes' pins. Each branch has three
-  repeaters, the last a BUFx24 at the lane's pin, so that near and far lanes
-  see about the same delay.
+* The lanes are fed by a tree of their own from the port's buffer. A repeated
+  trunk runs to the middle of the lanes' pins. From there the tree splits the
+  pins in halves across their wider spread, west from east, then north row
+  from south row, then the two lanes of a column, with a BUFx16f at each
+  split and a BUFx24 at each lane's pin. Every lane sees the same length of
+  wire and the same loads.
+* The top's flops and SRAMs are then balanced to the lanes' registers. The
+  lane's timing view gives the window in which its registers are clocked
+  behind its pin (its minimum and maximum clock tree paths). The target is
+  the lanes' latest register less 80 ps, which leaves 20 ps of the 100 ps
+  skew for the routed wires. A chain of BUFx4 ahead of the register tree
+  delays it as a whole while its tenth percentile is before the target and
+  its latest sink stays within the lanes' window. Then each leaf net's sinks
+  that are still before the target get a BUFx4 of their own, round by round.
+  The stage prints the arrivals before and after as lines that begin with
+  ``clock:``.
 
-The lane's registers sit behind the lane's own insertion delay, about 260 ps
-at SS, and the lane pins are reached about 400 ps after the clock port, so
-the lanes' registers are clocked later than the top's. Figures measured on
-each run are in ``runs/``.
+No clock net is split or buffered by hand after the clock tree stage. Figures
+measured on each run are in ``runs/``.
 
 Each reset is released through a two-stage synchronizer in its own domain.
 The synchronized compute reset reaches the lanes through a register, so that
@@ -242,32 +254,22 @@ Closing the routed top
 ----------------------
 
 The top is repaired on its extracted wires after detailed routing, since
-each routing takes a few nets the long way round. The stages run in this
-order, each from the database and extraction of the one before.
+each routing takes a few nets the long way round. Two stages run, each from
+the database and extraction of the one before.
 
 ============  =====================  ==========================================
 Stage         Script                 What it does
 ============  =====================  ==========================================
-8_1_eco       ``eco.tcl``            slew, setup and hold repair, then every
-                                     net routed again
-8_2_eco       ``eco_final.tcl``      the same repair, routing only the changed
-                                     nets
-8_3_eco       ``eco_split.tcl``      buffers at slow data pins and clock sinks,
-                                     hold buffers for the later clock edges
-8_4_clean     ``route_clean.tcl``    wires removed and routed again around
-                                     violations that the router left
-8_5_eco       ``eco_hold.tcl``       repeaters on slow wires of failing setup
-                                     paths, hold buffers
-8_6_clean     ``route_clean.tcl``    as 8_4_clean
-8_7_vt        ``vt_swap.tcl``        low-threshold twins on failing setup
-                                     paths, with no new wires
-8_8 to 8_12   the same scripts       a second round of 8_3 to 8_7
+8_1_eco       ``eco.tcl``            slew, setup and hold repair by the tool,
+                                     then every net routed again
+8_2_eco       ``eco_final.tcl``      the same repair with small margins,
+                                     routing only the changed nets
 ============  =====================  ==========================================
 
-From 8_3 on, no stage runs repair_timing. With a split clock net in the
-database it stopped with GRT-0703 in the global router's incremental mode,
-so these stages insert buffers and swap cells by their own scripts and
-legalize only the new cells. You find each stage's log in
-``build/attn_top/logs/`` and its slack before and after in the lines that
-begin with the script's name. Runs top-route-10 and top-route-11 in
-``runs/top-route.rst`` give the figures of each stage.
+Where the router of 8_2_eco finds a pin without an access point (DRT-1231),
+old wires of untouched nets block it. The stage then reads the pin's name
+from its own log, removes the wires on that pin's cell and routes again, up
+to five times. You find each stage's log in ``build/attn_top/logs/`` and its
+reports in ``build/attn_top/reports/``. Earlier runs used ten more mending
+stages after these two, with clock nets split by hand. Runs top-route-10 and
+top-route-11 in ``runs/top-route.rst`` describe them.

@@ -39,9 +39,15 @@ set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 3
 set hold_margin 8
 set hold_buffer_percent 60
 set sram_leaf_reach 40
-set lane_feed_repeaters 3
-set lane_feed_delay_buffers 0
-set register_delay_buffers 0
+set lane_branch_buffer BUFx16f_ASAP7_75t_L
+set lane_pin_buffer BUFx24_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 35
+set clock_leaf_rounds 6
+
+# Flat skew that the balancing aims at, below the specification's 100 ps to
+# leave room for the routed wires
+set clock_skew_goal 80
 
 # Global routing: the share of each layer's tracks held back. Hold repair
 # on the global routes ran for over 25 minutes without a pass at the top, so

@@ -103,15 +103,30 @@ global_route -end_incremental -congestion_report_file $reports/eco_final_congest
 
 # Route the changed nets. Where the router finds a pin without an access
 # point (DRT-1231), old wires of untouched nets block it: remove the wires
-# on that pin's cell and route again.
+# on that pin's cell and route again. The error names the pin only in the
+# log, which the build writes to logs/ under this stage's name.
+set log_file $build/logs/8_2_eco.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/eco_final_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  set pin ""
+  if {[file exists $log_file]} {
+    set handle [open $log_file r]
+    set text [read $handle]
+    close $handle
+    foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set pin $found
+    }
+  }
+  if {$attempt >= 6 || $pin eq ""} {
     error "eco_final: detailed routing failed: $message"
   }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco_final: no cell for pin $pin"
   }

@@ -39,8 +39,25 @@ tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L
 
-# Put every signal pin on the south edge, which faces the spine at the top.
-# Placement moves them along that edge once the cells have locations.
+# Fix the clock pin on the track nearest the middle of the south edge. The
+# top then reaches every lane's pin over branches of one length, and the
+# lane's own tree starts from its middle.
+set clock_layer [[ord::get_db_tech] findLayer [lindex $pin_layers 1]]
+set middle [ord::microns_to_dbu [expr {$die_width / 2.0}]]
+set clock_x ""
+foreach track [[[ord::get_db_block] findTrackGrid $clock_layer] getGridX] {
+  if {$clock_x eq "" || abs($track - $middle) < abs($clock_x - $middle)} {
+    set clock_x $track
+  }
+}
+place_pin \
+  -pin_name clk \
+  -layer [lindex $pin_layers 1] \
+  -location [list [ord::dbu_to_microns $clock_x] 0.042] \
+  -pin_size {0.024 0.084}
+
+# Put every other signal pin on the south edge, which faces the spine at the
+# top. Placement moves them along that edge once the cells have locations.
 place_pins \
   -hor_layers [lindex $pin_layers 0] \
   -ver_layers [lindex $pin_layers 1] \

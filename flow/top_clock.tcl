@@ -120,27 +120,22 @@ proc buffer_clock_port {port_name} {
   return $name
 }
 
-# Feed the lanes' clock pins from branches of their own, rooted on the clock
-# port's net ahead of the register tree. A lane's registers sit behind the
-# lane's own insertion delay, so its pin must be clocked that much earlier
-# than the top's registers. Every branch has the same number of repeaters,
-# spread along a path that runs from the root to the lane's pin edge and then
-# along it, the last one at the pin, so that near and far lanes see about the
-# same delay. The lane's clock pin carries its internal root net, so that last
-# repeater is the strongest buffer. Delay
-# buffers in front of the root make up any rest of the difference.
-proc feed_lanes {pins root_net_name delay_buffers repeaters} {
+# Place one clock buffer driven by a net and return its output net
+proc clock_buffer {master_name name input_net x y} {
   set block [ord::get_db_block]
-  if {![llength $pins]} {
-    return
-  }
-  set root_net [$block findNet $root_net_name]
-  set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set root_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set pin_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
 
-  # Place the root at the middle of the lanes' pins
+# Mean location of lane clock pins
+proc pin_centre {pins} {
   set sum_x 0
   set sum_y 0
   foreach entry $pins {
@@ -148,122 +143,273 @@ proc feed_lanes {pins root_net_name delay_buffers repeaters} {
     incr sum_x $x
     incr sum_y $y
   }
-  set root_x [expr {$sum_x / [llength $pins]}]
-  set root_y [expr {$sum_y / [llength $pins]}]
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Split the pins in two halves across their wider spread and drive each
+# half from a buffer at its centre, down to one buffer at each pin. With
+# the lanes in two mirrored rows and their pins in the middle of their
+# edges, every branch has the same length and the same loads.
+proc branch_lanes {pins input_net name} {
+  global lane_branch_buffer lane_pin_buffer
+  if {[llength $pins] == 1} {
+    set iterm [lindex $pins 0 0]
+    lassign [$iterm getAvgXY] - x y
+    set net [clock_buffer $lane_pin_buffer $name $input_net $x $y]
+    $iterm connect $net
+    puts "clock: [[$iterm getInst] getName]/clk fed by $name"
+    return
+  }
+  set xs {}
+  set ys {}
+  foreach entry $pins {
+    lassign [[lindex $entry 0] getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach entry $pins x $xs y $ys {
+    lappend keyed [list [expr {$spread_x >= $spread_y ? $x : $y}] $entry]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  set index 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    lassign [pin_centre $part] x y
+    if {[llength $part] == 1} {
+      branch_lanes $part $input_net ${name}_$index
+    } else {
+      set net [clock_buffer $lane_branch_buffer ${name}_$index $input_net $x $y]
+      branch_lanes $part $net ${name}_$index
+    }
+    incr index
+  }
+}
+
+# Feed the lanes' clock pins from a tree of their own, rooted on the clock
+# port's net ahead of the register tree. The trunk runs from the port's
+# buffer to the pins' centre, and a balanced tree runs from there to a
+# strong buffer at each pin, which drives the lane's internal root net.
+proc feed_lanes {pins root_net_name} {
+  global lane_branch_buffer
+  set block [ord::get_db_block]
+  if {![llength $pins]} {
+    return
+  }
+  lassign [pin_centre $pins] root_x root_y
 
   # Repeat the trunk from the clock port's buffer to the root
-  set input_net $root_net
-  lassign [driver_location $root_net] trunk_x trunk_y
+  set input_net [$block findNet $root_net_name]
+  lassign [driver_location $input_net] trunk_x trunk_y
   set trunk_length [expr {abs($root_x - $trunk_x) + abs($root_y - $trunk_y)}]
   set trunk_repeaters [expr {int($trunk_length / 80000)}]
   for {set stage 1} {$stage <= $trunk_repeaters} {incr stage} {
     set fraction [expr {double($stage) / ($trunk_repeaters + 1)}]
-    set name lane_clock_trunk_$stage
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    set inst [odb::dbInst_create $block $root_buffer ${name}_buffer]
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
-    $inst setLocation [expr {int($trunk_x + ($root_x - $trunk_x) * $fraction)}] [expr {int($trunk_y + ($root_y - $trunk_y) * $fraction)}]
-    $inst setPlacementStatus PLACED
-    set input_net $net
+    set x [expr {$trunk_x + ($root_x - $trunk_x) * $fraction}]
+    set y [expr {$trunk_y + ($root_y - $trunk_y) * $fraction}]
+    set input_net [clock_buffer $lane_branch_buffer lane_clock_trunk_$stage $input_net $x $y]
   }
 
-  # Chain the delay buffers, then the root
-  for {set index 0} {$index < $delay_buffers} {incr index} {
-    set net [odb::dbNet_create $block lane_clock_delay_$index]
-    $net setSigType CLOCK
-    set inst [odb::dbInst_create $block $delay lane_clock_delay_${index}_buffer]
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
-    $inst setLocation $root_x $root_y
-    $inst setPlacementStatus PLACED
-    set input_net $net
-  }
-  set lane_net [odb::dbNet_create $block lane_clock]
-  $lane_net setSigType CLOCK
-  set root [odb::dbInst_create $block $root_buffer lane_clock_root]
-  [$root findITerm A] connect $input_net
-  [$root findITerm Y] connect $lane_net
-  $root setLocation $root_x $root_y
-  $root setPlacementStatus PLACED
+  # Build the root, then the branches
+  set root_net [clock_buffer $lane_branch_buffer lane_clock $input_net $root_x $root_y]
+  branch_lanes $pins $root_net lane_clock
+}
 
-  # Build one branch a lane
-  set lane 0
-  foreach entry $pins {
-    set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set rise [expr {abs($pin_y - $root_y)}]
-    set run [expr {abs($pin_x - $root_x)}]
-    set length [expr {$rise + $run}]
-    set net $lane_net
-    for {set stage 1} {$stage <= $repeaters} {incr stage} {
-      set along [expr {$length * $stage / double($repeaters)}]
-      if {$along <= $rise} {
-        set x $root_x
-        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $along}]
-      } else {
-        set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
-        set y $pin_y
-      }
-      set name lane_clock_${lane}_$stage
-      set master [expr {$stage == $repeaters ? $pin_buffer : $buffer}]
-      set inst [odb::dbInst_create $block $master ${name}_buffer]
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $output
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-      set net $output
-    }
-    $iterm connect $net
-    puts "clock: [[$iterm getInst] getName]/clk fed over $repeaters repeaters, [ord::dbu_to_microns [expr {int($length)}]] um from the root"
-    incr lane
+# Insert one buffer on a clock net ahead of some of its loads, placed at
+# their centre
+proc delay_loads {net loads master_name name} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set output [clock_buffer $master_name $name $net [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
 }
 
-# Delay the register tree behind the clock port by a chain of buffers, so
-# that the top's registers are clocked with the lanes' registers, which sit
-# behind the lanes' own trees
-proc delay_register_tree {port_net_name count} {
+# Late clock arrival in ps at the first corner of every top flop and SRAM
+# clock pin, by the database net that drives it: {net {iterm ps ...}}
+proc sink_arrivals {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corner [lindex $::corners 0]
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell eq "attn_lane" || [string match ICG* $cell]} {
+      continue
+    }
+    set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list clk $corner rise]
+    if {![dict exists $late $key]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend found [$iterm getNet] $iterm [expr {[dict get $late $key] * 1e12}]
+  }
+  return $found
+}
+
+# Late clock arrival in ps at the lanes' clock pins
+proc lane_pin_arrivals {pins} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corner [lindex $::corners 0]
+  set times {}
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    lappend times [expr {[dict get $late [list clk $corner rise]] * 1e12}]
+  }
+  return $times
+}
+
+# Lane register window behind its clock pin, in ps, from the lane's timing
+# view at the first corner: the rising edge's min and max clock tree paths
+proc lane_window {} {
+  set file $::env(LANE_DIR)/views/attn_lane_[string tolower [lindex $::corners 0]].lib
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  set window {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text - value]} {
+      utl::error FLW 21 "no $kind in $file"
+    }
+    lappend window $value
+  }
+  return $window
+}
+
+# Percentile of a list of numbers
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# Balance the top's flops and SRAMs to the lanes' registers. The lanes'
+# registers sit in a window behind their clock pins that the lane's view
+# gives. The register tree is first delayed as a whole by a chain at its
+# root, then each leaf net whose earliest sink is still before the target
+# gets a delay buffer of its own, round by round.
+proc balance_to_lanes {lane_pins port_net_name} {
+  global clock_skew_goal clock_delay_buffer clock_delay_step clock_leaf_rounds
   set block [ord::get_db_block]
+  lassign [lane_window] window_min window_max
+  set pin_times [lane_pin_arrivals $lane_pins]
+  set lane_first [expr {[tcl::mathfunc::min {*}$pin_times] + $window_min}]
+  set lane_last [expr {[tcl::mathfunc::max {*}$pin_times] + $window_max}]
+  set target [expr {$lane_last - $clock_skew_goal}]
+  puts [format "clock: lane pins %.1f to %.1f ps, lane registers %.1f to %.1f ps, top target from %.1f ps" \
+    [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $lane_first $lane_last $target]
+
+  # Collect the register tree's loads on the port net
   set port_net [$block findNet $port_net_name]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set loads {}
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "lane_clock_root" && ![string match lane_clock_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && ![string match lane_clock* [[$iterm getInst] getName]]} {
       lappend loads $iterm
     }
   }
-  if {!$count || ![llength $loads]} {
-    return
+  lassign [[lindex $loads 0] getAvgXY] - root_x root_y
+
+  # Delay the whole register tree while its tenth percentile is before the
+  # target and its 99th percentile stays within the lanes' registers
+  set chain_net $port_net
+  set step 30.0
+  set previous ""
+  for {set index 0} {$index < 40} {incr index} {
+    set times {}
+    dict for {net entries} [sink_arrivals] {
+      foreach {iterm time} $entries {
+        lappend times $time
+      }
+    }
+    set early [percentile $times 0.1]
+    set late [percentile $times 0.99]
+    if {$previous ne ""} {
+      set step [expr {$early - $previous}]
+    }
+    set previous $early
+    if {$early >= $target || $late + $step > $lane_last} {
+      break
+    }
+    set chain_net [clock_buffer $clock_delay_buffer register_clock_delay_$index $chain_net $root_x $root_y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
   }
-  lassign [[lindex $loads 0] getAvgXY] - x y
-  set input_net $port_net
-  for {set index 0} {$index < $count} {incr index} {
-    set net [odb::dbNet_create $block register_clock_delay_$index]
-    $net setSigType CLOCK
-    set inst [odb::dbInst_create $block $master register_clock_delay_${index}_buffer]
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set input_net $net
+  puts [format "clock: %d delay buffers ahead of the register tree, percentiles 10 and 99 at %.1f and %.1f ps" $index $early $late]
+
+  # Delay the sinks before the target on each leaf net, by as many whole
+  # buffer steps as the earliest one lacks. Clock gates and buffers on the same net stay
+  # ahead of the delay.
+  for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
+    set delayed 0
+    dict for {net entries} [sink_arrivals] {
+      set early {}
+      set earliest $target
+      foreach {iterm time} $entries {
+        if {$time < $target} {
+          lappend early $iterm
+          set earliest [expr {min($earliest, $time)}]
+        }
+      }
+      if {![llength $early]} {
+        continue
+      }
+      set count [expr {max(1, int(($target - $earliest) / $clock_delay_step))}]
+      set input $net
+      for {set stage 0} {$stage < $count} {incr stage} {
+        delay_loads $input $early $clock_delay_buffer leaf_clock_delay_${round}_${delayed}_$stage
+        set input [[lindex $early 0] getNet]
+      }
+      incr delayed
+    }
+    puts "clock: round $round delayed $delayed leaf nets"
+    if {!$delayed} {
+      break
+    }
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
+
+  # Report the result against the lanes
+  set times {}
+  dict for {net entries} [sink_arrivals] {
+    foreach {iterm time} $entries {
+      lappend times $time
+    }
   }
+  set pin_times [lane_pin_arrivals $lane_pins]
+  set first [tcl::mathfunc::min [tcl::mathfunc::min {*}$times] [expr {[tcl::mathfunc::min {*}$pin_times] + $window_min}]]
+  set last [tcl::mathfunc::max [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$pin_times] + $window_max}]]
+  puts [format "clock: top sinks %.1f to %.1f ps, lane registers %.1f to %.1f ps, flat estimate %.1f to %.1f ps (%.1f ps skew)" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::min {*}$pin_times] + $window_min}] [expr {[tcl::mathfunc::max {*}$pin_times] + $window_max}] \
+    $first $last [expr {$last - $first}]]
 }
 
-# Hang the SRAMs on the register tree, buffer the clock port and feed the
-# lanes ahead of the register tree
+# Hang the SRAMs on the register tree, buffer the clock port, feed the lanes
+# ahead of the register tree and balance the top's sinks to the lanes
 proc build_top_clock_feeds {macro_pins} {
-  global lane_feed_delay_buffers lane_feed_repeaters register_delay_buffers sram_leaf_reach
+  global sram_leaf_reach
   hang_srams_on_leaves [dict get $macro_pins sram] $sram_leaf_reach
   set clock_net [buffer_clock_port clk]
-  feed_lanes [dict get $macro_pins lane] $clock_net $lane_feed_delay_buffers $lane_feed_repeaters
-  delay_register_tree $clock_net $register_delay_buffers
+  feed_lanes [dict get $macro_pins lane] $clock_net
+  balance_to_lanes [dict get $macro_pins lane] $clock_net
   global_connect
 }

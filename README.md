@@ -77,7 +77,7 @@ with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make place-lane` | lane synthesis, scan, floorplan, grid and placement |
 | `make place-top` | the same for the top, after the lane's views |
 | `make final-lane views-lane` | lane clock tree, routing, fill, GDS and its timing views, one corner a session |
-| `make final-top` | the top's clock tree, routing, timing repair and mending stages on the routed database, fill and GDS |
+| `make final-top` | the top's clock tree, routing, two timing repair stages on the routed database, fill and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks below (`make -k signoff` runs past a failure) |
 | `checks/run_all.sh` | own report checks: utilization, channels, SLVT share, register fanout, flat clock tree, flat timing, score-path stages |
 | `tests/scan_shift.sh`, `tests/reset_x.sh` | scan shift through every chain of both levels, and the four-state reset simulation |
@@ -109,9 +109,6 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The top's port skew at SS is 55.4 ps against its limit of 55.6 ps
   (signoff-top-6), so a change near the scheduler's `req_data` registers
   can break it.
-- The routed top's mending stages run no timing repair, since
-  repair_timing stopped with GRT-0703 wherever a split clock net was in the
-  database. They buffer, split and swap by their own scripts.
 - Register fanout is far over 24 loads at the top's feeders and in the
   lanes. The specification takes duplicate registers from placed timing,
   so they belong in the flow after placement.

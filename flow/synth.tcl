@@ -55,8 +55,44 @@ if {$level eq "attn_top"} {
   hierarchy -check -top $level
 }
 
-# Run the coarse steps
-synth -top $level -run :fine
+# Optimize as Yosys's opt does, but keep every flop whose next value is a
+# constant and whose start value is undefined (a sign bit that is always 0,
+# say). Replaced by that constant, such a flop no longer pairs with its RTL
+# register, whose random start state the rtl check then reports as a
+# difference in cycle 0.
+proc opt_keepff {args} {
+  set dff_args [lsearch -all -inline -regexp $args {^-(nodffe|nosdff)$}]
+  set opt_args [lsearch -all -inline -not -regexp $args {^-(nodffe|nosdff)$}]
+  for {set round 0} {$round < 3} {incr round} {
+    opt {*}$opt_args -noff
+    opt_dff -keepdc {*}$dff_args
+  }
+  opt {*}$opt_args -noff
+}
+# Run the coarse steps of Yosys's synth with that optimization
+proc coarse_steps {flatten} {
+  yosys proc
+  if {$flatten} {
+    check
+    flatten
+  }
+  opt_expr
+  opt_clean
+  check
+  opt_keepff -nodffe -nosdff
+  fsm
+  opt_keepff
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt_keepff
+  memory -nomap
+  opt_clean
+}
+hierarchy -check -top $level
+coarse_steps 0
 
 # Keep the units of the level as their own modules
 set units {
@@ -69,20 +105,27 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod =*]
     setattr -mod -set keep_hierarchy 1 $module
   }
 }
-synth -top $level -flatten -run coarse:fine
+coarse_steps 1
 
 # Map without the generic ABC pass and without the adder map. Carry chains
 # become a parallel prefix network, because a ripple carry through 52 bits
 # takes far longer than the period at the slow corner.
-synth -top $level -noabc -extra-map +/choices/$::env(ADDER_PREFIX).v -run fine:
-opt -purge
+opt_keepff -fast -full
+memory_map
+opt_keepff -full
+techmap -map +/techmap.v -map +/choices/$::env(ADDER_PREFIX).v
+opt_keepff -fast
+hierarchy -check
+stat
+check
+opt_keepff -purge
 
 # Name each flop after its register
 yosys rename -wire
 
 # Map flops to DFFHQN, which has a scan twin
 dfflibmap -liberty $::env(DFF_LIB) -dont_use DFFHQx4*
-opt
+opt_keepff
 setundef -zero
 
 # Map logic for delay against the period

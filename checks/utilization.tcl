@@ -1,14 +1,21 @@
 # Utilization of both levels as the plan defines it
 #
 # Run: openroad -exit -no_init -no_splash -threads 4 checks/utilization.tcl
-# Inputs: LANE_ODB, TOP_ODB (the sign-off databases by default)
+# Inputs: LANE_PLACED_ODB, TOP_PLACED_ODB (the placed databases, judged) and
+# LANE_ODB, TOP_ODB (the sign-off databases, reported beside them)
 # Limits: the specification's targets LANE_UTILIZATION (58) and
 # TOP_UTILIZATION (53) in percent, each within UTILIZATION_TOLERANCE points (3)
+#
+# The specification measures utilization on the placed design, with the scan
+# flops and clock gates in and before the clock tree and hold buffers. The
+# routed figure is printed as information.
 
 source [file dirname [info script]]/common.tcl
 set check utilization
 
 # Read inputs and limits
+set lane_placed_odb [require_file $check [setting LANE_PLACED_ODB $::repo/build/attn_lane/5_2_place.odb]]
+set top_placed_odb [require_file $check [setting TOP_PLACED_ODB $::repo/build/attn_top/5_2_place.odb]]
 set lane_odb [require_file $check [setting LANE_ODB $::repo/build/attn_lane/final.odb]]
 set top_odb [require_file $check [setting TOP_ODB $::repo/build/attn_top/final.odb]]
 set tolerance [setting UTILIZATION_TOLERANCE 3.0]
@@ -55,43 +62,49 @@ proc sum_areas {block dbu} {
   return $areas
 }
 
-set failures 0
-
 # Lane: standard cells over the core
-lassign [load_block $check $lane_odb] lane_db lane_block
-set dbu [$lane_db getDbuPerMicron]
-set areas [sum_areas $lane_block $dbu]
-set core [box_area [$lane_block getCoreArea] $dbu]
-if {[dict get $areas cell_count] == 0 || $core <= 0} {
-  give_up $check "no cells or no core in $lane_odb"
-}
-set lane_figure [expr {100.0 * [dict get $areas cells] / $core}]
-set lane_ok [expr {abs($lane_figure - $lane_target) <= $tolerance}]
-puts [format "attn_lane: %.1f%% (%d cells, %.1f um2 over a %.1f um2 core), target %.1f%% within %.1f points: %s" \
-  $lane_figure [dict get $areas cell_count] [dict get $areas cells] $core $lane_target $tolerance [expr {$lane_ok ? "pass" : "FAIL"}]]
-puts [format "attn_lane: info, sign-off figure with taps and macros %.1f%%" \
-  [expr {100.0 * ([dict get $areas cells] + [dict get $areas physical] + [dict get $areas srams]) / $core}]]
-if {!$lane_ok} {
-  incr failures
+proc lane_figure {check path} {
+  lassign [load_block $check $path] db block
+  set dbu [$db getDbuPerMicron]
+  set areas [sum_areas $block $dbu]
+  set core [box_area [$block getCoreArea] $dbu]
+  if {[dict get $areas cell_count] == 0 || $core <= 0} {
+    give_up $check "no cells or no core in $path"
+  }
+  set figure [expr {100.0 * [dict get $areas cells] / $core}]
+  set text [format "%.1f%% (%d cells, %.1f um2 over a %.1f um2 core)" $figure [dict get $areas cell_count] [dict get $areas cells] $core]
+  return [list $figure $text]
 }
 
 # Top: own cells and SRAMs over the core less the lanes' outlines
-lassign [load_block $check $top_odb] top_db top_block
-set dbu [$top_db getDbuPerMicron]
-set areas [sum_areas $top_block $dbu]
-set core [box_area [$top_block getCoreArea] $dbu]
-if {[dict get $areas lane_count] != 8 || [dict get $areas sram_count] != 18} {
-  give_up $check "found [dict get $areas lane_count] lanes and [dict get $areas sram_count] SRAMs in $top_odb, not 8 and 18"
+proc top_figure {check path} {
+  lassign [load_block $check $path] db block
+  set dbu [$db getDbuPerMicron]
+  set areas [sum_areas $block $dbu]
+  set core [box_area [$block getCoreArea] $dbu]
+  if {[dict get $areas lane_count] != 8 || [dict get $areas sram_count] != 18} {
+    give_up $check "found [dict get $areas lane_count] lanes and [dict get $areas sram_count] SRAMs in $path, not 8 and 18"
+  }
+  set region [expr {$core - [dict get $areas lanes]}]
+  set figure [expr {100.0 * ([dict get $areas cells] + [dict get $areas srams]) / $region}]
+  set text [format "%.1f%% (%d cells %.1f um2 and 18 SRAMs %.1f um2 over %.1f um2, the core less 8 lanes)" \
+    $figure [dict get $areas cell_count] [dict get $areas cells] [dict get $areas srams] $region]
+  return [list $figure $text]
 }
-set region [expr {$core - [dict get $areas lanes]}]
-set top_figure [expr {100.0 * ([dict get $areas cells] + [dict get $areas srams]) / $region}]
-set top_ok [expr {abs($top_figure - $top_target) <= $tolerance}]
-puts [format "attn_top: %.1f%% (%d cells %.1f um2 and 18 SRAMs %.1f um2 over %.1f um2, the core less 8 lanes), target %.1f%% within %.1f points: %s" \
-  $top_figure [dict get $areas cell_count] [dict get $areas cells] [dict get $areas srams] $region $top_target $tolerance [expr {$top_ok ? "pass" : "FAIL"}]]
-puts [format "attn_top: info, sign-off figure with taps, SRAMs and lanes over the whole core %.1f%%" \
-  [expr {100.0 * ([dict get $areas cells] + [dict get $areas physical] + [dict get $areas srams] + [dict get $areas lanes]) / $core}]]
-if {!$top_ok} {
-  incr failures
+
+set failures 0
+
+# Judge each level on its placed database
+foreach level {attn_lane attn_top} placed [list $lane_placed_odb $top_placed_odb] routed [list $lane_odb $top_odb] target [list $lane_target $top_target] {
+  set measure [expr {$level eq "attn_lane" ? "lane_figure" : "top_figure"}]
+  lassign [$measure $check $placed] figure text
+  set ok [expr {abs($figure - $target) <= $tolerance}]
+  puts [format "%s: placed %s, target %.1f%% within %.1f points: %s" $level $text $target $tolerance [expr {$ok ? "pass" : "FAIL"}]]
+  lassign [$measure $check $routed] - text
+  puts "$level: info, routed $text"
+  if {!$ok} {
+    incr failures
+  }
 }
 
 verdict $check $failures

@@ -28,7 +28,7 @@ next-query load bus and the result outputs take most of the pins (about 350
 inputs and 135 outputs at W = 8), spread over M4 and M5 along that edge.
 
 Utilization is the lane's standard-cell area over its core, with a target of
-58%. The die follows from the synthesized cell area:
+58%, measured on the placed lane before the clock tree. The die follows from the synthesized cell area:
 ``core_area = cell_area / 0.58``, with a core of aspect ratio near 1. Scan
 flops and clock gates are in from the first placement, so the utilization
 target already covers them.

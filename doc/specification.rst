@@ -357,3 +357,20 @@ acknowledged.
 the register port's handshake only. An access in flight may or may not have
 been performed. ``cfg_ack`` stays low until the compute domain has seen the
 request fall, so the host can start its next access once ``cfg_ack`` is low.
+
+Utilization
+-----------
+
+Utilization is measured on the placed design of each level, with its scan
+flops and clock gates in and before the clock tree and its hold buffers.
+
+==========  ======================================  ===================
+Level       Utilization                             Target
+==========  ======================================  ===================
+attn_lane   standard cells over the core            58%, within 3 points
+attn_top    own cells and SRAMs over the core       53%, within 3 points
+            less the lanes' outlines
+==========  ======================================  ===================
+
+The routed figure, with the tree and the repair buffers, is reported beside
+it. The other physical targets are in "Floorplan, clocking and power".

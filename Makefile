@@ -153,6 +153,11 @@ $(LANE)/8_droute.spef: $(LANE)/8_droute.odb flow/extract.tcl
 $(LANE)/8_1_eco.odb: $(LANE)/8_droute.odb $(LANE)/8_droute.spef flow/eco.tcl
 	$(call stage,$(LANE),8_1_eco,CORNERS="$(CORNERS)" $(OPENROAD) flow/eco.tcl)
 
+# Lane repair that routes only the changed nets, straight on the detailed
+# route, for a lane that misses by a few picoseconds there
+$(LANE)/8_2_eco.odb: $(LANE)/8_droute.odb $(LANE)/8_droute.spef flow/eco_final.tcl flow/net_split.tcl
+	$(call stage,$(LANE),8_2_eco,CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco_final.tcl)
+
 $(LANE)/final.odb: $(LANE)/$(LANE_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(LANE),9_final,ROUTED=$(LANE_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)
 	@cat $(LANE)/reports/final_summary.txt

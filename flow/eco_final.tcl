@@ -1,15 +1,18 @@
-# Last repair on the routed top
+# Last repair on a routed level
 #
 # The repair stage before it routes every data net again, which leaves a
 # few slew, setup and hold misses on the new wires. This stage repairs them
 # on the extracted wires and routes again only the nets that it changed.
+# ECO_INPUT and ECO_OUTPUT name its databases (8_1_eco and 8_2_eco).
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 source flow/libraries.tcl
 source flow/$level.settings.tcl
 source flow/clock_report.tcl
-read_db $build/8_1_eco.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_1_eco"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_2_eco"}]
+read_db $build/$input.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -18,7 +21,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 source flow/tree_constraints.tcl
 estimate_parasitics -placement
 foreach name $corners {
-  read_spef -corner $name $build/8_1_eco.spef
+  read_spef -corner $name $build/$input.spef
 }
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_final_electrical_before.txt
 
@@ -105,7 +108,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_final_congest
 # point (DRT-1231), old wires of untouched nets block it: remove the wires
 # on that pin's cell and route again. The error names the pin only in the
 # log, which the build writes to logs/ under this stage's name.
-set log_file $build/logs/8_2_eco.log
+set log_file $build/logs/$output.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/eco_final_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
     break
@@ -139,4 +142,4 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco_final: wires removed around $pin, attempt [expr {$attempt + 1}]"
 }
 
-write_db $build/8_2_eco.odb
+write_db $build/$output.odb

@@ -81,6 +81,149 @@ and the spine's logic regions are kept no larger than their wires, repeaters
 and pins need. Sign-off's own figure (cells, taps and macros over the whole
 core) is recorded beside it.
 
+Floorplan budget
+----------------
+
+This budget sets the sizes that the next top floorplan and RTL change
+follow. It starts from the routed top of run top-route-11, with a die of
+476.7 x 426.9 um and a spine 140.1 um tall, whose own utilization is 24.2%
+(run checks-11).
+
+The own region
+~~~~~~~~~~~~~~
+
+You read the areas with ``checks/utilization.tcl``, with ``TOP_ODB`` and
+``LANE_ODB`` set to the databases named below.
+
+===========================  ==============  ====================================
+Figure                       Value           Database
+===========================  ==============  ====================================
+top cells, routed            5,368.8 um2     top-route-11 final, 41,156 cells
+top cells, placed            4,030.2 um2     top-route-11 placed, 28,137 cells
+SRAMs                        11,958.1 um2    16 of 16.72 x 42.0 um, 2 of
+                                             16.72 x 21.6 um
+own region at 53%            32,692 um2      routed cells and SRAMs over 0.53
+own region built             71,541.7 um2    core less the 8 lanes
+lane cells, routed           9,522.7 um2     lane final, 70,158 cells
+===========================  ==============  ====================================
+
+The budget takes the routed cell area, since the repair stages add cells
+after placement. The own region is the spine plus the channel strips between
+the lanes, so the spine's height is the region less the strips
+(2 x lane height x 18.95 um of channels) over the core width. The lane
+outline below is the lane's routed cell area at 58%, at the built lane's core
+aspect of 1.25 with 1.08 um margins. The 40,000-cell lane is a what-if, for
+example with the softmax exponentials evaluated four at a time. It scales the
+routed area by the cell count and has not been synthesized.
+
+===========================  ==============  ==============  ===========  ===========
+Lane                         Core at 58%     Lane outline    Top width    Spine at 53%
+===========================  ==============  ==============  ===========  ===========
+built, 65,193 cells          15,460 um2      113.3 x 141.2   476.7 um     57.9 um
+                             (61.6%)         um
+65,000 cells at 58%          16,418 um2      116.7 x 145.5   490.2 um     55.9 um
+                                             um
+40,000 cells (what-if)       10,074 um2      91.9 x 114.4    390.9 um     73.3 um
+                                             um
+===========================  ==============  ==============  ===========  ===========
+
+The two SRAM tiers stand 88 um with their halos, more than any of these
+spines, so the area alone already rules out two tiers at 53%.
+
+Wires across the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spine_cuts.tcl`` counts, at each lane channel and through the first
+and last SRAM column, the nets with pins on both sides of the cut, sorted by
+the name of the net or of the register or port behind its buffers. It also
+counts the free horizontal tracks across the spine at the cut. A track is
+free where no supply strap comes within a spacing of it, and over the SRAMs
+and their 1 um halos only on layers that the SRAM LEF leaves open. The top
+routes M2 to M7, so M2, M4 and M6 carry the spine's horizontal wires, and
+the SRAMs obstruct M1 to M4. The middle of the die lies in channel 2. Run
+spine-cuts-1 read a copy of the final database of top-route-11::
+
+    INPUT=build/attn_top/final.odb openroad -exit -no_init -no_splash \
+      -threads 2 flow/spine_cuts.tcl
+
+    spine: 143.370 to 283.500 um, 140.130 um tall, die 476.658 um wide, middle x 238.329 um in a lane channel
+    cut channel_2 x 238.329 um: nets all 2156, results 533, loads 270, broadcast 562, fill 341, reads 228, clock 31, other 191
+    cut channel_2: routed segments M2 584, M4 667, M6 692
+    cut channel_2: free tracks (logic+SRAM) M2 1158+0, M4 1086+0, M6 703+1179, total 2947 over 52.1 um logic and 1179 over 88.0 um SRAM, use 52.3%
+    cut channel_2: 56.5 tracks per um over logic, 13.4 over SRAM, spine height for 2156 nets at 50% use 143.4 um
+
+===========  ========  =====  =======  =====  =========  ====  =====  =====  =====
+Cut          x (um)    Nets   Results  Row    Broadcast  Fill  SRAM   Clock  Other
+                                       loads                   reads
+===========  ========  =====  =======  =====  =========  ====  =====  =====  =====
+channel 1    117.8     1,371  260      367    399        266   0      16     63
+tiers west   136.8     1,340  262      314    410        278   0      14     62
+channel 2    238.3     2,156  533      270    562        341   228    31     191
+tiers east   339.9     1,095  393      266    392        2     0      2      40
+channel 3    358.9     1,097  393      265    393        2     0      2      42
+===========  ========  =====  =======  =====  =========  ====  =====  =====  =====
+
+Most of the other nets at channel 2 belong to the register port. The tracks
+below are those that run spine-cuts-1 found free at channel 2.
+
+=======  =========  =================  ================
+Layer    Pitch      Over logic         Over the SRAMs
+=======  =========  =================  ================
+M2       7 a row    22.2 per um        blocked
+M4       0.048 um   20.8 per um        blocked
+M6       0.064 um   13.5 per um        13.4 per um
+all                 56.5 per um        13.4 per um
+=======  =========  =================  ================
+
+M2 loses one track of seven in each row to the rail, and M6 about one in seven
+to the straps. A cut through S um of SRAM therefore needs a spine of
+S + (N / 0.5 - 13.4 S) / 56.5 um for N nets at 50% track use. At channel 2
+that is 143.4 um for two tiers (S = 88 um), which the built spine of
+140.1 um just gives, and 109.9 um for one tier (S = 44 um). At 70% use the
+two figures fall to 121.6 and 88.1 um.
+
+Levers
+~~~~~~
+
+Each row changes the built top by one lever, then by two together. The
+spine is the height that the nets at channel 2 need at 50% use, and every
+row keeps the built channels and margins.
+
+=========================================  ======  =======  ===============  ======  ======
+Lever                                      Nets    Spine    Die              Own     Aspect
+=========================================  ======  =======  ===============  ======  ======
+built (top-route-11)                       2,156   140.1    476.7 x 426.9    24.2%   1.12
+lane of 65,000 cells at 58%                2,156   143.4    490.2 x 438.7    23.0%   1.12
+smaller lane, 40,000 cells (what-if)       2,156   143.4    390.9 x 376.6    29.0%   1.04
+40,000-cell lane shaped 75 x 140.5 um      2,156   143.4    323.3 x 428.7    33.9%   1.33
+one SRAM tier                              2,156   109.9    476.7 x 396.6    30.3%   1.20
+fewer spine wires                          1,633   124.9    476.7 x 411.7    26.9%   1.16
+one tier and fewer wires                   1,633   91.4     476.7 x 378.1    35.7%   1.26
+shaped 40,000-cell lane and fewer wires    1,633   124.9    323.3 x 410.2    38.4%   1.27
+=========================================  ======  =======  ===============  ======  ======
+
+A narrower, taller lane shortens the spine and gives it more height for the
+same area, but the die grows taller. At a lane 75 um wide its aspect is
+1.33 with the built wires and 1.27 with fewer, about the limit of 1.3. One
+tier puts the eight pairs in a row 441.5 um long, which with the staging
+macros needs a core about 460 um wide. It therefore fits at the built lane's
+width but not with a narrower lane.
+
+Fewer spine wires take two buses off channel 2. The row-load branches become
+one 128-bit bus with a strobe for each lane, about 140 wires instead of 270.
+The staging macros already give one word a cycle to both branches, so the
+load rate does not change and a lane's next query still loads during the
+chunk before its join, as finding R2 of the design review requires. The
+per-lane result buses become one bus muxed along the spine, about 140 wires
+instead of 533, since the result collector already takes one beat at a time
+from the lane it grants.
+
+No row reaches the specification's 53%. With one tier at the built width, a
+spine of 57.9 um holds about 690 nets at channel 2 at 50% use, against 1,633
+with both buses shared. With two tiers, no lane outline within the aspect
+limit gives a spine budget above the 88 um that the tiers stand. The best
+that these levers reach within the limits is 38.4%.
+
 Measured sizes
 --------------
 

@@ -16,6 +16,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS WIDTH CHECKS REPAIR_TIMING RTL_DIR PLATFORM_DIR FLOW_HOME
 
+# Duplicate the registers over the fanout limit after global placement, and
+# place from the result (0 places from global placement as it is)
+DUPLICATE_REGISTERS ?= 1
+PLACE_INPUT := $(if $(filter 1,$(DUPLICATE_REGISTERS)),5_1_duplicate,5_1_global)
+
 # Corners repaired after the tree
 CORNERS ?= SS FF
 
@@ -84,9 +89,9 @@ define stage
 	echo "$$digest" > $(1)/hashes/$(2); \
 	echo "[$(notdir $(1))] $(2) done in $$seconds s"
 endef
-.PHONY: all libs synth-lane scan-lane floorplan-lane pdn-lane global-lane place-lane abstract-lane \
+.PHONY: all libs synth-lane scan-lane floorplan-lane pdn-lane global-lane duplicate-lane place-lane abstract-lane \
 	cts-lane groute-lane route-lane final-lane views-lane cts-top groute-top route-top final-top \
-	synth-top scan-top floorplan-top pdn-top global-top place-top synth-widths ci-flow \
+	synth-top scan-top floorplan-top pdn-top global-top duplicate-top place-top synth-widths ci-flow \
 	check-floorplan check-floorplan-lane check-floorplan-top clean-lane clean-top
 
 all: place-top
@@ -103,6 +108,7 @@ scan-lane: $(LANE)/2_scan.odb
 floorplan-lane: $(LANE)/3_floorplan.odb
 pdn-lane: $(LANE)/4_pdn.odb
 global-lane: $(LANE)/5_1_global.odb
+duplicate-lane: $(LANE)/5_1_duplicate.odb
 place-lane: $(LANE)/5_2_place.odb
 abstract-lane: $(LANE)/views/attn_lane.lef
 cts-lane: $(LANE)/6_cts.odb
@@ -127,9 +133,21 @@ $(LANE)/4_pdn.odb: $(LANE)/3_floorplan.odb flow/pdn_lane.tcl
 $(LANE)/5_1_global.odb: $(LANE)/4_pdn.odb flow/global_place.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
 	$(call stage,$(LANE),5_1_global,$(OPENROAD) flow/global_place.tcl)
 
-$(LANE)/5_2_place.odb: $(LANE)/5_1_global.odb flow/detail_place.tcl
-	$(call stage,$(LANE),5_2_place,$(OPENROAD) flow/detail_place.tcl)
+$(LANE)/5_1_duplicate.odb: $(LANE)/5_1_global.odb flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
+	$(call stage,$(LANE),5_1_duplicate,$(OPENROAD) flow/duplicate.tcl)
+	@cat $(LANE)/reports/duplicate.txt
+
+$(LANE)/5_2_place.odb: $(LANE)/$(PLACE_INPUT).odb $(LANE)/place_input.txt flow/detail_place.tcl
+	$(call stage,$(LANE),5_2_place,PLACE_INPUT=$(PLACE_INPUT) $(OPENROAD) flow/detail_place.tcl)
 	@cat $(LANE)/reports/place_summary.txt
+
+# Record the database that placement starts from, so that switching
+# DUPLICATE_REGISTERS places again
+$(LANE)/place_input.txt $(TOP)/place_input.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(PLACE_INPUT) | cmp -s - $@ || echo $(PLACE_INPUT) > $@
+
+FORCE:
 
 # Lane physical view, from the placed lane
 $(LANE)/views/attn_lane.lef: $(LANE)/5_2_place.odb flow/abstract.tcl
@@ -184,6 +202,7 @@ scan-top: $(TOP)/2_scan.odb
 floorplan-top: $(TOP)/3_floorplan.odb
 pdn-top: $(TOP)/4_pdn.odb
 global-top: $(TOP)/5_1_global.odb
+duplicate-top: $(TOP)/5_1_duplicate.odb
 place-top: $(TOP)/5_2_place.odb
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
@@ -206,8 +225,12 @@ $(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl
 $(TOP)/5_1_global.odb: $(TOP)/4_pdn.odb $(LANE_LIBS) flow/global_place.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
 	$(call stage,$(TOP),5_1_global,LANE_DIR=$(LANE) $(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/5_2_place.odb: $(TOP)/5_1_global.odb flow/detail_place.tcl
-	$(call stage,$(TOP),5_2_place,LANE_DIR=$(LANE) $(OPENROAD) flow/detail_place.tcl)
+$(TOP)/5_1_duplicate.odb: $(TOP)/5_1_global.odb $(LANE_LIBS) flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
+	$(call stage,$(TOP),5_1_duplicate,LANE_DIR=$(LANE) $(OPENROAD) flow/duplicate.tcl)
+	@cat $(TOP)/reports/duplicate.txt
+
+$(TOP)/5_2_place.odb: $(TOP)/$(PLACE_INPUT).odb $(TOP)/place_input.txt flow/detail_place.tcl
+	$(call stage,$(TOP),5_2_place,LANE_DIR=$(LANE) PLACE_INPUT=$(PLACE_INPUT) $(OPENROAD) flow/detail_place.tcl)
 	@cat $(TOP)/reports/place_summary.txt
 
 # Top clock tree, routing and final database, with the lanes' timing views
@@ -291,4 +314,4 @@ clean-top:
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci signoff signoff-lane signoff-top own-checks
+.PHONY: ci signoff signoff-lane signoff-top own-checks FORCE

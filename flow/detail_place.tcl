@@ -4,7 +4,8 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 source flow/libraries.tcl
 source flow/$level.settings.tcl
-read_db $build/5_1_global.odb
+set place_input [expr {[info exists ::env(PLACE_INPUT)] ? $::env(PLACE_INPUT) : "5_1_global"}]
+read_db $build/$place_input.odb
 source flow/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

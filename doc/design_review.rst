@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, each working concrete cases through it. This table
-keeps each finding, its fix and the test or run that covers it. Findings R1 to
-R14 come from that review of the plan. Findings C1 to C4 come from a second
-reading of the plan against the requirements, and A1 to A3 from the first
-implementation runs. Where a test has not been run yet, the table says so.
+The plan was reviewed before design work against the requirements and the
+plan alone, by working concrete cases through it. This table keeps each
+finding, its fix and the test or run that covers it. Findings R1 to R14 come
+from that review of the plan. Findings C1 to C4 come from a second reading of
+the plan against the requirements, and A1 to A4 from implementation runs.
+Where a test has not been run yet, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +179,13 @@ implementation runs. Where a test has not been run yet, the table says so.
      - minor
      - Both counters take a registered pulse one cycle later.
      - placement runs top-place-2 and top-place-3
+   * - A4
+     - ``STATUS.busy`` stayed set up to 2P + 48 cycles after a lane went
+       quiet, held by a timer over the gap between a row's retire and its
+       result. A ``CTX_CHUNKS`` write right after the last result was then
+       refused, although the block was idle by the specification.
+     - minor
+     - A flag per lane is set when its row retires and cleared when its
+       result becomes valid, and busy falls two edges after the last
+       result's handover.
+     - bench run ``test=r5``, case r5c, at W = 4, 8 and 16

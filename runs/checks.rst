@@ -186,3 +186,55 @@ of top-route-11: 7 of 7 lane chains and 64 of 64 top chains shift, in
 212 s, with the hold buffers that the mending stages put ahead of scan-in
 pins. ``tests/reset_x.sh --level both`` on the same netlists passes on the
 RTL and the gate netlists in 170 s.
+
+bench-2
+-------
+
+``tests/run_bench.sh`` at W = 4, 8 and 16 with the new case r5c in run r5
+(a ``CTX_CHUNKS`` write by the second ``STATUS`` read after the last
+result's handover, and a refused write while the last beat is held). On the
+RTL of commit 593064c, with the busy timer, r5 failed at every width on
+"STATUS.busy set in 2 reads ending 92.6 ns after the last result left an
+idle block" (W = 8), and the other eight runs passed. With the per-lane
+owed-result flags (commit 392ffda) all nine runs pass at each width, and
+busy falls two edges after the last result's handover at W = 8, where the
+timer took 178.
+
+rtl-probe-1
+-----------
+
+``signoff run --only rtl`` with a configuration of its own that named a
+placed lane (``make place-lane`` of the RTL before commit 593064c) as the
+layout, to try synthesis settings without routing. On the unchanged
+synthesis it gave the same result as lane-rtl-1 (one cycle-0 difference at
+``accumulator.update[0].rescale.one_sign``, 12 undecided of 29,415 points).
+The cause is registers that Yosys replaced by constants, since their next
+value is constant and their start value undefined, which the kept unit
+hierarchy could not pass on. With ``opt_dff -keepdc`` after each ``opt``
+(commit f815323) the check passed with 0 differences in 64 random runs and
+35 undecided of 29,667 points, for 9,727 flops against 9,697, 0.9% more
+cell area and a placed slack of +2.3 ps against +9.8 ps. Keeping don't-care
+logic everywhere (``-keepdc`` on every optimization) passed too, at 3.1%
+more area and -2.2 ps. Each rtl run took about 3 minutes.
+
+duplicate-trial-1
+-----------------
+
+``flow/duplicate.tcl`` on copies of the globally placed databases of
+top-route-11 (the lane of lane-route-1), then detailed placement, 3 threads.
+
+==========  ===========  =========  ======  =========  ==================
+Level       Over 24      Over 24    Copies  Inverters  Placed setup (ps)
+            before       after
+==========  ===========  =========  ======  =========  ==================
+attn_lane   191          0          358     441        +9.8 to -2.3
+attn_top    8            0          172     162        +10.6 to +10.6
+==========  ===========  =========  ======  =========  ==================
+
+checks/register_fanout.tcl passed on netlists written from the placed
+databases (largest fanout 24) and failed with 1,536 over the limit without
+the stage. ``tests/scan_shift.sh`` shifted all 7 lane chains (1,436 to 1,437
+flops) and all 64 top chains. The stage stopped without writing a database
+with ``DUPLICATE_LOADS=40`` (257 registers over the limit) and with its
+inverters left out (3,190 polarity faults). The equivalence and rtl checks
+of sign-off were not run on this trial.

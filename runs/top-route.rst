@@ -588,3 +588,36 @@ What is next
   retry would stop at once. The new stages read the pin from the log. The
   stage has not met the error since; it is left unchanged so as not to
   rebuild its database.
+
+top-clock-trial-1: balancing the top's clock to the lanes
+---------------------------------------------------------
+
+The clock stage alone (``TREE_ONLY=1`` of ``flow/cts.tcl``) in a scratch
+folder, on the placed top of top-route-11 with the lane views of
+lane-route-1, at each step of the new ``flow/top_clock.tcl`` (commit
+04cdcd4). The figures are the stage's own estimate of the late arrival at
+SS on placement wires.
+
+==========================================  ===================  ===================  =========
+Step                                        Top sinks (ps)       Lane registers (ps)  Flat skew
+==========================================  ===================  ===================  =========
+old tree, ``-balance_levels`` added         468.0 to 631.8       not balanced         n/a
+lane pins on a balanced tree                lanes 367.3 to 368.6 573.7 to 622.5       n/a
+leaf delays on whole nets                   542.6 to 848.2       571.7 to 620.5       305.6
+leaf delays on early sinks only             542.6 to 646.5       571.7 to 620.5       103.8
+chain limited by the latest sink            477.3 to 622.9       571.7 to 620.5       145.6
+chain by the 99th percentile, 25 ps step    542.5 to 638.0       571.7 to 620.5       95.5
+the same with a 35 ps step, 6 rounds        542.5 to 622.9       571.7 to 620.5       80.4
+==========================================  ===================  ===================  =========
+
+``-balance_levels`` and ``-delay_buffer_derate 0`` left the old tree as it
+was. Delaying a whole leaf net also delayed the clock gates on it and their
+registers, so only the early sinks move behind a delay buffer. Counting the
+buffers a net needs with a 25 ps step overshot on SRAM pins, whose buffers
+are slower, so the stage counts with 35 ps and takes more rounds. The last
+step used one chain buffer and 1,462 leaf delay buffers. With timing repair
+after the tree (the full clock stage), hold repair inserted 9,995 buffers at
+4,267 endpoints, against 8,571 at 3,125 in the clock stage of top-route-11.
+Before repair, 949 of the hold misses were fill registers into the SRAMs.
+BUFx24 at every split of the lane tree made the lane pins later (391 ps
+against 367), so the splits keep BUFx16f.

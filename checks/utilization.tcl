@@ -4,7 +4,7 @@
 # Inputs: LANE_PLACED_ODB, TOP_PLACED_ODB (the placed databases, judged) and
 # LANE_ODB, TOP_ODB (the sign-off databases, reported beside them)
 # Limits: the specification's targets LANE_UTILIZATION (58) and
-# TOP_UTILIZATION (53) in percent, each within UTILIZATION_TOLERANCE points (3)
+# TOP_UTILIZATION (53) in percent, each within UTILIZATION_TOLERANCE points (1)
 #
 # The specification measures utilization on the placed design, with the scan
 # flops and clock gates in and before the clock tree and hold buffers. The
@@ -18,7 +18,7 @@ set lane_placed_odb [require_file $check [setting LANE_PLACED_ODB $::repo/build/
 set top_placed_odb [require_file $check [setting TOP_PLACED_ODB $::repo/build/attn_top/5_2_place.odb]]
 set lane_odb [require_file $check [setting LANE_ODB $::repo/build/attn_lane/final.odb]]
 set top_odb [require_file $check [setting TOP_ODB $::repo/build/attn_top/final.odb]]
-set tolerance [setting UTILIZATION_TOLERANCE 3.0]
+set tolerance [setting UTILIZATION_TOLERANCE 1.0]
 set lane_target [setting LANE_UTILIZATION 58.0]
 set top_target [setting TOP_UTILIZATION 53.0]
 

@@ -367,10 +367,12 @@ flops and clock gates in and before the clock tree and its hold buffers.
 ==========  ======================================  ===================
 Level       Utilization                             Target
 ==========  ======================================  ===================
-attn_lane   standard cells over the core            58%, within 3 points
-attn_top    own cells and SRAMs over the core       53%, within 3 points
+attn_lane   standard cells over the core            58%, within 1 point
+attn_top    own cells and SRAMs over the core       53%, within 1 point
             less the lanes' outlines
 ==========  ======================================  ===================
 
-The routed figure, with the tree and the repair buffers, is reported beside
-it. The other physical targets are in "Floorplan, clocking and power".
+The point covers the rounding of the core to whole rows and sites and the
+buffers that placement repair adds. The routed figure, with the tree and the
+repair buffers, is reported beside it. The other physical targets are in
+"Floorplan, clocking and power".

@@ -10,7 +10,7 @@ source flow/scan_chains.tcl
 set targets {
   lane_utilization 0.58
   top_utilization 0.53
-  utilization_tolerance 0.03
+  utilization_tolerance 0.01
   max_aspect 1.3
   max_lane_channel 10.0
   lane_chains 7

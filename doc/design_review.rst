@@ -6,6 +6,8 @@ plan alone, by working concrete cases through it. This table keeps each
 finding, its fix and the test or run that covers it. Findings R1 to R14 come
 from that review of the plan. Findings C1 to C4 come from a second reading of
 the plan against the requirements, and A1 to A4 from implementation runs.
+Findings B1 to B14 come from a reading of the floorplan budget against the
+requirements.
 Where a test has not been run yet, the table says so.
 
 .. list-table::
@@ -189,3 +191,113 @@ Where a test has not been run yet, the table says so.
        result becomes valid, and busy falls two edges after the last
        result's handover.
      - bench run ``test=r5``, case r5c, at W = 4, 8 and 16
+   * - B1
+     - The best row of the floorplan budget took a lane shaped 75 x 140.5 um,
+       of aspect 1.87, in a top of aspect 1.33, both over the limit of 1.3. The
+       38.4% row kept the same lane.
+     - serious
+     - Shaped lanes are listed as levers not taken, and every row gives its
+       aspect. The best figure is restated within the limits, row 10 at 38.3%.
+     - the budget's lever rows 1 to 12 and its table of levers not taken
+   * - B2
+     - The budget measured utilization on routed cells, while the specification
+       measures the placed design. Every own figure read about 8% high (24.2%
+       against 22.3% placed), and a row that grew the lane to 58% on routed
+       area would have grown the die.
+     - serious
+     - Every row is recomputed from placed areas with the formula stated once.
+       The 58%-lane row is removed, since the built lane runs at 57.8% placed.
+     - the budget's own-region table and rows 1 to 12, from the placed top of
+       top-route-11 and lane-place-3
+   * - B3
+     - The 40,000-cell lane was a what-if with no source. A four-wide
+       exponential keeps about five of nine evaluations of ``softmax_exp`` and
+       gives a lane of about 51,900 cells.
+     - serious
+     - Rows 6 to 10 use the 51,900-cell lane, scaled by cell count from lane-
+       widths-1 and marked as an estimate. The budget states the lane depth of
+       18 and the changes to ``VALUE_OFFSET``, ``LANE_DEPTH`` and ``CONFIG``.
+     - rows 6 to 10; synthesis of the four-wide lane not run yet
+   * - B4
+     - The budget left out the insertion delay of 595 ps and the skew of 100
+       ps, and the built lanes' registers already arrive at 622.5 ps on
+       placement wires.
+     - serious
+     - Each row gives the trunk to the farthest lane pin, the lane's tree and
+       the latest lane register, scaled from top-clock-trial-1. Rows 1 to 3 are
+       over 595 ps and rejected.
+     - the budget's clock table; clock tree run of the chosen row not run yet
+   * - B5
+     - The shared row-load bus contradicts the fix of R2, which loads each lane
+       over a load path of its own.
+     - minor
+     - R2 is not changed while the lever is not taken. The budget states that
+       taking it amends R2, and 8 lanes x 5 words take 40 cycles against a
+       chunk of at least 128 cycles at W = 16.
+     - bench run ``test=r1r2`` at W = 16 with the shared bus (not run yet)
+   * - B6
+     - The budget took the muxed result bus as free, but a mux chain across
+       about 240 um does not close in one cycle at 900 MHz.
+     - note
+     - The bus has a register stage at each lane column (four stages), each
+       held to the lane port budget of 444 ps, and the result collector keeps a
+       skid buffer of 8 beats. The rows do not count the 1,700 flops.
+     - placement timing of the lever (not run yet)
+   * - B7
+     - The key and value pair channel of 20 um was not a lever. At 10 um one
+       tier is 361.5 um, about 380 um with the staging macros.
+     - minor
+     - Rows 8 to 10 take a 10 um pair channel, which lets one tier fit the
+       51,900-cell lane. The width is not yet derived from the write buffers'
+       placed area.
+     - not run yet
+   * - B8
+     - W = 4 was not listed. It halves the broadcast key and value data at
+       channel 2.
+     - note
+     - Listed as not taken. It saves only 2.5% of the lane's cells and halves
+       peak throughput to 500 scores per kcycle, below the goal of 900.
+     - the budget's table of levers not taken, lane-widths-1
+   * - B9
+     - The empty lane channels were not a lever, though they add 7.5% to the
+       own region.
+     - note
+     - Rows 5, 10 and 12 take the empty channels to 2 um, the two lanes' 1 um
+       halos, and keep the channel that holds the port rows.
+     - rows 5, 10 and 12; channel check of the chosen floorplan not run yet
+   * - B10
+     - The budget had no row at the plan's 30,000-cell lane.
+     - minor
+     - Rows 11 and 12 reach at best 37.1% with two tiers, since one tier does
+       not fit, so 53% is out of reach even at the planned size.
+     - rows 11 and 12
+   * - B11
+     - "Measured sizes" still gave 3,776 um2, 22.0% and a top outline of 476.6
+       x 338.3 um, whose spine is below the 88 um that two tiers stand.
+     - minor
+     - The section gives the top-route-11 figures (4,030.2 um2 placed, 22.3%,
+       an own region of 30,167 um2) and marks the outline as area only.
+     - "Measured sizes" of "Floorplan, clocking and power"
+   * - B12
+     - The budget said the top routes M2 to M7, and "Power and routing" said M1
+       to M7.
+     - note
+     - Both say M2 to M7, the top flow's routing layers.
+     - the two sections' wording
+   * - B13
+     - The specification's tolerance of 3 points on utilization is not in the
+       requirements, which state 58% and 53% and relax no target.
+     - minor
+     - The budget aims at 53% with no tolerance. The specification, the own
+       utilization check and the floorplan check now allow 1 point, for the
+       rounding of the core to whole rows and sites and the buffers of
+       placement repair.
+     - ``checks/utilization.tcl`` and ``flow/check_floorplan.tcl``
+   * - B14
+     - The spine's drop of 1.7 to 3.5% at a 40 um bump pitch is already over
+       the top's 2.5% share at its upper end, and the levers put the same power
+       into a smaller spine.
+     - minor
+     - Each row gives the bump pitch that keeps the upper end within 2.5% (33.8
+       um at the built spine, 25.7 um at row 10), set before a lever is taken.
+     - IR run of the top (not run yet)

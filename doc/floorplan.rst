@@ -85,9 +85,12 @@ Floorplan budget
 ----------------
 
 This budget sets the sizes that the next top floorplan and RTL change
-follow. It starts from the routed top of run top-route-11, with a die of
-476.7 x 426.9 um and a spine 140.1 um tall, whose own utilization is 24.2%
-(run checks-11).
+follow. It starts from the top of run top-route-11, with a die of 476.7 x
+426.9 um and a spine 140.1 um tall. The specification measures utilization
+on the placed design, before the clock tree and its hold buffers, so every
+figure here uses placed areas. The placed top of top-route-11 reads 22.3%
+own utilization, 24.2% routed (run checks-11). The budget aims at 53% itself
+and reads no tolerance into it.
 
 The own region
 ~~~~~~~~~~~~~~
@@ -96,39 +99,48 @@ You read the areas with ``checks/utilization.tcl``, with ``TOP_ODB`` and
 ``LANE_ODB`` set to the databases named below.
 
 ===========================  ==============  ====================================
-Figure                       Value           Database
+Figure                       Value           Source
 ===========================  ==============  ====================================
-top cells, routed            5,368.8 um2     top-route-11 final, 41,156 cells
 top cells, placed            4,030.2 um2     top-route-11 placed, 28,137 cells
 SRAMs                        11,958.1 um2    16 of 16.72 x 42.0 um, 2 of
                                              16.72 x 21.6 um
-own region at 53%            32,692 um2      routed cells and SRAMs over 0.53
+own region at 53%            30,167 um2      placed cells and SRAMs over 0.53
 own region built             71,541.7 um2    core less the 8 lanes
-lane cells, routed           9,522.7 um2     lane final, 70,158 cells
+lane cells, placed           8,930 um2       lane-place-3, 57.8% of its core
 ===========================  ==============  ====================================
 
-The budget takes the routed cell area, since the repair stages add cells
-after placement. The own region is the spine plus the channel strips between
-the lanes, so the spine's height is the region less the strips
-(2 x lane height x 18.95 um of channels) over the core width. The lane
-outline below is the lane's routed cell area at 58%, at the built lane's core
-aspect of 1.25 with 1.08 um margins. The 40,000-cell lane is a what-if, for
-example with the softmax exponentials evaluated four at a time. It scales the
-routed area by the cell count and has not been synthesized.
+Every row below computes the own utilization as
 
-===========================  ==============  ==============  ===========  ===========
-Lane                         Core at 58%     Lane outline    Top width    Spine at 53%
-===========================  ==============  ==============  ===========  ===========
-built, 65,193 cells          15,460 um2      113.3 x 141.2   476.7 um     57.9 um
-                             (61.6%)         um
-65,000 cells at 58%          16,418 um2      116.7 x 145.5   490.2 um     55.9 um
-                                             um
-40,000 cells (what-if)       10,074 um2      91.9 x 114.4    390.9 um     73.3 um
-                                             um
-===========================  ==============  ==============  ===========  ===========
+``own = (top cells + SRAMs) / (core width x core height - 8 x lane width x lane height)``
+
+with a core width of four lane widths plus the lane channels (18.95 um in a
+row as built) and a core height of two lane heights plus the spine. The die
+adds 2.16 um margins.
+
+The built lane runs at 57.8% on the placed design, 0.2 points under 58%, so
+its outline stays. The smaller lanes are estimates from cell counts, not
+synthesized lanes. They scale the placed lane area by the cell counts of run
+lane-widths-1 (65,193 cells at W = 8) and take a core at 58%, aspect 1.25
+and 1.08 um margins.
+
+A four-wide exponential keeps about five of the nine evaluations of
+``softmax_exp`` (about 30,000 cells), which saves about 13,300 cells and gives
+a lane of about 51,900 cells. It needs a lane depth of 18 cycles, the most
+the requirements allow, and changes ``VALUE_OFFSET``, ``LANE_DEPTH`` and the
+``CONFIG`` register. The planned lane of 30,000 cells is kept as a reference.
+
+===========================  ===========  ==============  ===========  ===========
+Lane                         Placed       Lane outline    Top width    Spine at 53%
+                             cells                        (die)
+===========================  ===========  ==============  ===========  ===========
+built, 65,193 cells          8,930 um2    113.3 x 141.2   476.7 um     52.5 um
+four-wide exp., 51,900       7,104 um2    101.1 x 125.9   427.9 um     60.0 um
+planned, 30,000 cells        4,109 um2    77.4 x 96.3     333.1 um     80.7 um
+===========================  ===========  ==============  ===========  ===========
 
 The two SRAM tiers stand 88 um with their halos, more than any of these
-spines, so the area alone already rules out two tiers at 53%.
+spines, so the area alone already rules out two tiers at 53%, even at the
+planned lane size.
 
 Wires across the spine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,9 +151,10 @@ the name of the net or of the register or port behind its buffers. It also
 counts the free horizontal tracks across the spine at the cut. A track is
 free where no supply strap comes within a spacing of it, and over the SRAMs
 and their 1 um halos only on layers that the SRAM LEF leaves open. The top
-routes M2 to M7, so M2, M4 and M6 carry the spine's horizontal wires, and
-the SRAMs obstruct M1 to M4. The middle of the die lies in channel 2. Run
-spine-cuts-1 read a copy of the final database of top-route-11::
+routes signals on M2 to M7, so M2, M4 and M6 carry the spine's horizontal
+wires, and the SRAMs obstruct M1 to M4. The middle of the die lies in
+channel 2. Run spine-cuts-1 read a copy of the final database of
+top-route-11::
 
     INPUT=build/attn_top/final.odb openroad -exit -no_init -no_splash \
       -threads 2 flow/spine_cuts.tcl
@@ -185,51 +198,136 @@ two figures fall to 121.6 and 88.1 um.
 Levers
 ~~~~~~
 
-Each row changes the built top by one lever, then by two together. The
-spine is the height that the nets at channel 2 need at 50% use, and every
-row keeps the built channels and margins.
+Each row changes the built top by the levers named, with the built channels
+and margins unless it says otherwise. The spine is the height that the nets
+at channel 2 need at 50% use. Rows 8 to 10 put one tier in a core about
+420 um wide, which needs the narrower pair channel below.
 
-=========================================  ======  =======  ===============  ======  ======
-Lever                                      Nets    Spine    Die              Own     Aspect
-=========================================  ======  =======  ===============  ======  ======
-built (top-route-11)                       2,156   140.1    476.7 x 426.9    24.2%   1.12
-lane of 65,000 cells at 58%                2,156   143.4    490.2 x 438.7    23.0%   1.12
-smaller lane, 40,000 cells (what-if)       2,156   143.4    390.9 x 376.6    29.0%   1.04
-40,000-cell lane shaped 75 x 140.5 um      2,156   143.4    323.3 x 428.7    33.9%   1.33
-one SRAM tier                              2,156   109.9    476.7 x 396.6    30.3%   1.20
-fewer spine wires                          1,633   124.9    476.7 x 411.7    26.9%   1.16
-one tier and fewer wires                   1,633   91.4     476.7 x 378.1    35.7%   1.26
-shaped 40,000-cell lane and fewer wires    1,633   124.9    323.3 x 410.2    38.4%   1.27
-=========================================  ======  =======  ===============  ======  ======
+====  ====================================  =======  ======  =====  ===============  =====  ======
+Row   Levers                                Lane     Nets    Spine  Die              Own    Aspect
+====  ====================================  =======  ======  =====  ===============  =====  ======
+1     built (top-route-11)                  built    2,156   140.1  476.7 x 426.9    22.3%  1.12
+2     one tier                              built    2,156   109.9  476.7 x 396.6    27.9%  1.20
+3     fewer wires                           built    1,633   124.9  476.7 x 411.7    24.8%  1.16
+4     one tier, fewer wires                 built    1,633   91.4   476.7 x 378.1    33.0%  1.26
+5     row 4, narrow channels                built    1,633   91.4   471.5 x 378.1    34.3%  1.25
+6     two tiers                             51,900   2,156   143.4  427.9 x 399.6    24.4%  1.07
+7     two tiers, fewer wires                51,900   1,633   124.9  427.9 x 381.0    27.7%  1.12
+8     one tier                              51,900   2,156   109.9  427.9 x 366.0    31.2%  1.17
+9     one tier, fewer wires                 51,900   1,633   91.4   427.9 x 347.5    36.8%  1.23
+10    row 9, narrow channels                51,900   1,633   91.4   422.7 x 347.5    38.3%  1.22
+11    two tiers, fewer wires                30,000   1,633   124.9  333.1 x 321.8    35.8%  1.04
+12    row 11, narrow channels               30,000   1,633   124.9  327.9 x 321.8    37.1%  1.02
+====  ====================================  =======  ======  =====  ===============  =====  ======
 
-A narrower, taller lane shortens the spine and gives it more height for the
-same area, but the die grows taller. At a lane 75 um wide its aspect is
-1.33 with the built wires and 1.27 with fewer, about the limit of 1.3. One
-tier puts the eight pairs in a row 441.5 um long, which with the staging
-macros needs a core about 460 um wide. It therefore fits at the built lane's
-width but not with a narrower lane.
+One tier puts the eight pairs in a row 441.5 um long, which with the staging
+macros needs a core about 460 um wide. It fits at the built lane's width.
+With a pair channel of 10 um instead of 20 um the row is 361.5 um, about
+380 um with the staging macros, which fits the 51,900-cell lane but not the
+planned one. The pair channel holds the write buffers, holding register bits
+and hold buffers, and its width has not been checked against their placed
+area.
 
-Fewer spine wires take two buses off channel 2. The row-load branches become
-one 128-bit bus with a strobe for each lane, about 140 wires instead of 270.
-The staging macros already give one word a cycle to both branches, so the
-load rate does not change and a lane's next query still loads during the
-chunk before its join, as finding R2 of the design review requires. The
-per-lane result buses become one bus muxed along the spine, about 140 wires
-instead of 533, since the result collector already takes one beat at a time
-from the lane it grants.
+Narrow channels keep the channel between the second and third south lanes,
+which holds the port rows, and take the empty ones to 2 um, the two lanes'
+1 um keep-out halos. That gives 13.8 um of channels in a row instead of
+18.95 um.
 
-No row reaches the specification's 53%. With one tier at the built width, a
-spine of 57.9 um holds about 690 nets at channel 2 at 50% use, against 1,633
-with both buses shared. With two tiers, no lane outline within the aspect
-limit gives a spine budget above the 88 um that the tiers stand. The best
-that these levers reach within the limits is 38.4%.
+Fewer spine wires take two buses off channel 2.
+
+* The row-load branches become one 128-bit bus with a strobe for each lane,
+  about 140 wires instead of 270. Loading eight lanes takes 8 x 5 words (a
+  descriptor and four query beats), 40 cycles, against a chunk of at least
+  128 cycles at W = 16, so a lane's next query still loads during the chunk
+  before its join. The bus is shared, so taking this lever amends the fix of
+  finding R2 of the design review, which names a load path of its own. Bench
+  run ``test=r1r2`` at W = 16 covers it.
+* The per-lane result buses become one bus muxed along the spine, about 140
+  wires instead of 533. The worst case is 72 beats in a one-chunk row period
+  of at least 128 cycles. A mux chain across about 240 um does not close in
+  one cycle at 900 MHz, so the bus has a register stage at each lane column,
+  four stages of about 118 um, each held to the lane port budget of 444 ps.
+  ``res_ready`` then stops the lanes four cycles late and the grant takes
+  four more, so the result collector keeps a skid buffer of 8 beats. The
+  stages and the skid buffer add about 1,700 flops, which the rows do not
+  count.
+
+The following levers are not taken.
+
+=================================  ==========================================
+Lever                              Reason
+=================================  ==========================================
+lane shaped 75 x 140.5 um          lane aspect 1.87 and top aspect 1.33, over
+                                   the specification's 1.3
+lane of 65,000 cells at 58%        the built lane already runs at 57.8%
+                                   placed, and a larger lane grows the die
+W = 4                              halves the broadcast key and value data
+                                   (562 nets at channel 2) and saves 2.5% of
+                                   the lane's cells, but halves peak
+                                   throughput to 500 scores per kcycle,
+                                   below the goal of 900
+=================================  ==========================================
+
+Clock and supply per row
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes' clock trunk runs from the south-edge port to the farthest lane
+pin, on a north lane of an outer column. Its length is half the die width
+less the margin and half a lane, plus the margin, a lane height and the
+spine. The latest lane register is the lane pins' arrival scaled by the trunk
+length, plus the lane's tree scaled by its half-perimeter. Run
+top-clock-trial-1 gives the built figures on placement wires at SS, with lane
+pins at 368.6 ps and lane registers at 622.5 ps (a tree of 253.9 ps). The
+scaling takes fixed buffer delays as shrinking with the wire, so the estimate
+is optimistic, and routing adds more. Rows over the specification's 595 ps
+insertion delay are rejected. Skew is not estimated per row. The same run
+reached 80.4 ps of flat skew against the 100 ps limit by balancing the top's
+registers to the lanes, which a shorter trunk does not change.
+
+"Power and routing" puts the spine's drop at 1.7 to 3.5% with bumps 40 um
+apart, so the upper end is already over the top's 2.5% share. The drop grows
+with the square of the bump pitch and with the spine's power density, and
+the levers squeeze the same power into a smaller spine. The pitch that keeps
+the upper end within 2.5% is therefore 33.8 um x sqrt(spine area / built
+spine area). You set that pitch before taking a lever.
+
+====  ===========  ==========  ==========  ==============  ===========  ========
+Row   Trunk (um)   Lane pins   Lane tree   Latest lane     Bump pitch   Clock
+                   (ps)        (ps)        register (ps)   (um)
+====  ===========  ==========  ==========  ==============  ===========  ========
+1     463.0        368.6       253.9       622.5           33.8         over
+2     432.8        344.5       253.9       598.4           29.9         over
+3     447.8        356.5       253.9       610.4           31.9         over
+4     414.2        329.8       253.9       583.7           27.3         within
+5     411.7        327.7       253.9       581.6           27.1         within
+6     432.7        344.5       226.5       570.9           32.4         within
+7     414.2        329.7       226.5       556.2           30.2         within
+8     399.1        317.8       226.5       544.2           28.3         within
+9     380.6        303.0       226.5       529.5           25.8         within
+10    378.0        301.0       226.5       527.4           25.7         within
+11    349.0        277.8       173.3       451.1           26.6         within
+12    346.4        275.8       173.3       449.1           26.4         within
+====  ===========  ==========  ==========  ==============  ===========  ========
+
+Best figure
+~~~~~~~~~~~
+
+No row reaches the specification's 53%. The best row within the outline,
+clock and channel limits is row 10 at 38.3%. It takes the four-wide
+exponential, one tier with a 10 um pair channel, both shared buses and
+narrow channels, and needs a bump pitch of about 26 um over the spine. With
+the built lane and no RTL change the best is row 5 at 34.3%. The planned
+30,000-cell lane reaches 37.1% (row 12), so 53% is out of reach with these
+levers even at the planned size. At 53% the spine would be 52.5 um at the
+built lane, 60.0 um at 51,900 cells and 80.7 um at 30,000 cells, each below
+the 91.4 um that one tier and both shared buses need.
 
 Measured sizes
 --------------
 
 The plan's first sizes assumed a lane of 30,000 cells, about 75 by 95 um. The
 lane synthesized to 65,193 cells at W = 8, so every size below follows from
-that count (runs lane-place-3 and top-place-3).
+that count (runs lane-place-3 and top-route-11).
 
 =========================  ===================  ==========================
 Figure                     Plan                 Measured
@@ -240,23 +338,26 @@ lane scan chains           about 1,500 flops    7 chains of 1,385 to 1,386
 top die                    335 x 290 um         476.7 x 426.9 um
 top aspect ratio           at most 1.3          1.12
 lane channels              at most 10 um        4.59 and 9.77 um
-top utilization (own)      53%                  22.0%
+top utilization (own)      53%                  22.3% placed, 24.2% routed
 =========================  ===================  ==========================
 
-The top's own region holds only 3,800 um2 of cells and 18 SRAMs, while the
+The top's own region holds only 4,030 um2 of cells and 18 SRAMs, while the
 larger lanes set the die, so its utilization falls well short of the target.
 Closing that gap needs a smaller lane. The spine was made taller than its
 macros need, because the channels around the SRAM tiers carry its horizontal
 buses (run top-route-2).
 
 The outlines that the specification's utilization yields from the measured
-areas are these. The lane's routed cell area of 9,523 um2 at 58% gives a core
-of 16,418 um2, 114.6 x 143.3 um at the lane's aspect ratio, against the
-routed lane's 111.2 x 139.1 um core, which runs at 61.6% after the tree and
-hold buffers. The top's 3,776 um2 of placed cells and 11,958 um2 of SRAMs at
-53% give an own region of 29,687 um2. With the eight lanes of 16,006 um2 each
-that is a core of 157,735 um2, for example 472.3 x 334.0 um at the measured
-width, against the 472.3 x 422.6 um core that the tier channels need.
+areas are these. The lane's placed cell area of 8,930 um2 at 58% gives a core
+of 15,397 um2, 111.0 x 138.7 um at the lane's aspect ratio, against the
+built lane's 111.2 x 139.1 um core, which runs at 57.8% placed and 61.6%
+after the tree and hold buffers. The top's 4,030.2 um2 of placed cells and
+11,958.1 um2 of SRAMs at 53% give an own region of 30,167 um2 (top-route-11).
+With the eight lanes of 16,006 um2 each that is a core of 158,215 um2, for
+example 472.3 x 335.0 um at the measured width, against the 472.3 x 422.6 um
+core that the tier channels need. That outline counts area only. Its spine
+of 52.6 um is below the 88 um that the two tiers stand, so it cannot be
+built.
 
 With the core margins of each level (1.08 um in the lane and 2.16 um at the
 top) these cores give the following die outlines.
@@ -264,10 +365,10 @@ top) these cores give the following die outlines.
 =========  ==============================  ==================  ==============
 Level      Area at the target              Die outline         Built die
 =========  ==============================  ==================  ==============
-attn_lane  9,523 um2 cells at 58%          116.8 x 145.5 um    113.4 x 141.2
+attn_lane  8,930 um2 cells at 58%          113.1 x 140.9 um    113.4 x 141.2
                                                                um
-attn_top   3,776 um2 cells and 11,958 um2  476.6 x 338.3 um    476.7 x 426.9
-           SRAMs at 53%, with 8 lanes                          um
+attn_top   4,030 um2 cells and 11,958 um2  476.6 x 339.3 um,   476.7 x 426.9
+           SRAMs at 53%, with 8 lanes      area only           um
 =========  ==============================  ==================  ==============
 
 RTL freeze
@@ -369,7 +470,7 @@ Power and routing
 -----------------
 
 Lanes route signals on M1 to M6 and carry their grid up to M6, with supply
-pins on M6 straps. The top routes signals on M1 to M7. M7 also carries straps
+pins on M6 straps. The top routes signals on M2 to M7. M7 also carries straps
 that join the lanes and the spine grid to a mesh on M8 and M9 fed from bump
 sites. Over the lanes the top routes only on M7.
 

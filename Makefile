@@ -315,3 +315,4 @@ ci:
 	bash tests/ci.sh
 
 .PHONY: ci signoff signoff-lane signoff-top own-checks FORCE
+include flow/handoff.mk

@@ -82,6 +82,7 @@ with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `checks/run_all.sh` | own report checks: utilization, channels, SLVT share, register fanout, flat clock tree, flat timing, score-path stages |
 | `tests/scan_shift.sh`, `tests/reset_x.sh` | scan shift through every chain of both levels, and the four-state reset simulation |
 | `make synth-widths` | lane cell counts at W = 4, 8 and 16 |
+| `make handoff`, `make check-handoff` | the integration views of both levels from the final databases, and their read-back check (`HANDOFF_DIR` sets the output folder) |
 
 Build output goes to `build/`, which you can make a link to a cache folder.
 
@@ -90,6 +91,7 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - `doc/specification.rst`: formats, alignment widths, rounding, scheduling and lane timing
 - `doc/interface.rst`: ports, beat formats, registers and resets
 - `doc/floorplan.rst`: floorplan, clocking, power and the derived sizes
+- `doc/integration.rst`: pins, clock, power, resets and the hand-off views for the chip integrator
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `tb/README.rst`: the testbench runs
 

@@ -6,6 +6,8 @@ plan alone, by working concrete cases through it. This table keeps each
 finding, its fix and the test or run that covers it. Findings R1 to R14 come
 from that review of the plan. Findings C1 to C4 come from a second reading of
 the plan against the requirements, and A1 to A4 from implementation runs.
+Findings D1 to D8 come from the review of a four-wide exponential unit,
+which was set aside (run lane-widths-2).
 Findings B1 to B14 come from a reading of the floorplan budget against the
 requirements.
 Where a test has not been run yet, the table says so.
@@ -301,3 +303,58 @@ Where a test has not been run yet, the table says so.
      - Each row gives the bump pitch that keeps the upper end within 2.5% (33.8
        um at the built spine, 25.7 um at row 10), set before a lever is taken.
      - IR run of the top (not run yet)
+   * - D1
+     - With four units, keys 0 to 3 wait one cycle in a holding register and
+       key 7 one cycle in ``held``, on the path from the last key word to the
+       probabilities: 164 to 170 ps of logic, 15% of the period, at W = 16.
+       ``softmax_hold`` falls from 51 to 56% to 42 to 43%.
+     - serious
+     - The four-wide unit is not taken. Eight key units with the rescale
+       factor on unit 0 one cycle after key 0 keep a lane depth of 17 and
+       leave no holding stage.
+     - run lane-widths-2 (STA at synthesis), not taken
+   * - D2
+     - ``VALUE_OFFSET`` can be overridden, but the trial's softmax had its
+       delays fixed, so an override built a lane that never returned a
+       result.
+     - minor
+     - A later change of the depth checks ``VALUE_OFFSET`` against the
+       softmax's delays at elaboration.
+     - not run yet
+   * - D3
+     - The bench takes the expected ``CONFIG`` value from the RTL's own
+       macro, so it cannot see a wrong ``VALUE_OFFSET`` field.
+     - minor
+     - Compare ``CONFIG[23:16]`` with the interface guide's value.
+     - not run yet (bench run ``test=r5``)
+   * - D4
+     - ``subtract_align`` and ``exp_value`` rose to 90% of the period at
+       synthesis, with no cycle of lane depth left to rebalance them.
+     - minor
+     - Goes with D1.
+     - run lane-widths-2
+   * - D5
+     - The rescale factor reached the output accumulator, and the running
+       sum its read, in the very cycle they were needed.
+     - note
+     - Correct as built. A later stage on the softmax outputs must move
+       both delays with it.
+     - bench runs ``test=r1r2`` and ``test=corner`` at W = 16 on the trial
+   * - D6
+     - The trial used all 18 cycles of lane depth that the requirements
+       allow.
+     - note
+     - Goes with D1.
+     - run lane-widths-2
+   * - D7
+     - The layout records and the scan chain table would describe the old
+       lane until the lane is built again.
+     - note
+     - Goes with D1.
+     - not taken
+   * - D8
+     - At W = 4 a four-wide unit fits a depth of 17, since keys 4 to 7 are
+       read one beat later, but one ``VALUE_OFFSET`` serves every W.
+     - note
+     - None needed.
+     - review only

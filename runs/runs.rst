@@ -28,6 +28,15 @@ the extracted wires.
      - n/a
      - n/a
      - 63,571 / 65,193 / 77,176 cells
+   * - lane-widths-2
+     - attn_lane
+     - synthesis at W = 4, 8, 16, four-wide exponential trial (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,243 / 54,708 / 66,410 cells
    * - lane-place-1
      - attn_lane
      - detailed placement
@@ -381,7 +390,7 @@ the extracted wires.
      - n/a
      - 3 of 7 pass, as checks-10
 
-Records: ``lane-widths-1.rst``, ``lane-place.rst``, ``top-place.rst``,
+Records: ``lane-widths-1.rst``, ``lane-widths-2.rst``, ``lane-place.rst``, ``top-place.rst``,
 ``lane-route.rst`` (with signoff-lane-2), ``top-route.rst`` (with the
 top's sign-off runs, flat-debug-1 and clock-split-trial-1) and
 ``checks.rst`` (bench-1, scan-shift-1, checks-placed-1, checks-final-1,

@@ -29,6 +29,7 @@ mkdir -p "$OUT"
 declare -A tool=(
   [utilization]="$OPENROAD" [channels]="$OPENROAD" [slvt_share]="$STA"
   [register_fanout]="$STA" [clock_tree]="$STA" [flat_timing]="$STA" [score_path]="$STA"
+  [register_copies]="$STA"
 )
 declare -A bad=(
   [utilization]="UTILIZATION_TOLERANCE=-1"
@@ -38,8 +39,9 @@ declare -A bad=(
   [clock_tree]="MAX_SKEW_PS=-1"
   [flat_timing]="MIN_SLACK_PS=1000000"
   [score_path]="STAGE_MAX_PCT=1"
+  [register_copies]="COPY_PAIR_OFFSET=1"
 )
-order="utilization channels slvt_share register_fanout score_path clock_tree flat_timing"
+order="utilization channels slvt_share register_fanout register_copies score_path clock_tree flat_timing"
 if [ "$#" -gt 0 ]; then
   order="$*"
 fi

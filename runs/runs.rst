@@ -101,6 +101,33 @@ the extracted wires.
      - 0
      - 0
      - 72,222 cells, 9,523 um2, 27 ps skew
+   * - lane-route-2
+     - attn_lane
+     - GDS (SPEF)
+     - +7.2
+     - 0.0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 66,542 cells synthesized, 9,735.7 um2, 41.0 ps skew
+   * - signoff-lane-4
+     - attn_lane
+     - full sign-off of lane-route-2
+     - +7.2
+     - n/a
+     - +1.3 (FF)
+     - n/a
+     - 0
+     - FAIL on equiv, OPEN on rtl (register copies)
+   * - rtl-probe-2
+     - attn_lane
+     - ``--only rtl`` on lane-route-2's sources placed without copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 0 differences in 64 runs
    * - signoff-lane-2
      - attn_lane
      - full sign-off

@@ -1,18 +1,18 @@
 name,figure,value
 attn_lane,bench_cycles,24576
 attn_lane,bench_scores_per_kcycle,1000
-attn_lane,cell_area_um2,9522.72
-attn_lane,core_area_um2,15460.4
-attn_lane,die_area_um2,16005.6
+attn_lane,cell_area_um2,9735.74
+attn_lane,core_area_um2,15701.6
+attn_lane,die_area_um2,16250.9
 attn_lane,excepted_endpoints,0
 attn_lane,exceptions,4
-attn_lane,hold_slack_ns,0.000691
+attn_lane,hold_slack_ns,0.001343
 attn_lane,period_ns,1.111
-attn_lane,power_mw,22.758
-attn_lane,setup_slack_ns,0.000927
-attn_lane,synth_cells,65196
-attn_lane,timed_endpoints,39096
-attn_lane,wire_length_um,272270
+attn_lane,power_mw,23.5514
+attn_lane,setup_slack_ns,0.007219
+attn_lane,synth_cells,66542
+attn_lane,timed_endpoints,40818
+attn_lane,wire_length_um,285263
 attn_top,bench_cycles,24576
 attn_top,bench_scores_per_kcycle,1000
 attn_top,cell_area_um2,5368.78

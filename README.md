@@ -8,7 +8,7 @@ returns 64 BF16 outputs with an FP32 log-sum-exp. The block is hardened in two
 levels in ASAP7 at 900 MHz: the lane partition `attn_lane`, placed eight times,
 and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
-![Routed lane, run lane-route-1](runs/lane_route.png)
+![Routed lane, run lane-route-2](runs/lane_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The lane's
 full `signoff run` is OPEN on one item that is listed as the tool's (a

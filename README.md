@@ -11,14 +11,16 @@ and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 ![Routed lane, run lane-route-2](runs/lane_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The lane's
-full `signoff run` is OPEN on one item that is listed as the tool's (a
-cycle-0 difference in one random RTL compare, seen again in signoff-lane-3
-and lane-rtl-1). The top's full `signoff run` (signoff-top-6, on
-top-route-11) is OPEN only on `levels`, which waits for the lane's run: it
-meets setup (+5.5 ps) and hold (+4.5 ps) in every mode and corner, the
-clock and data slew limits, and passes DRC, LVS, routing, grid, IR, power,
-equivalence and the gate simulations. Flat timing across both levels and
-the flat clock targets still miss (see "What is open").
+latest full `signoff run` (signoff-lane-4, on lane-route-2) passes 25
+checks and meets setup (+7.2 ps) and hold (+1.3 ps). It fails only where
+sign-off meets the register copies that the flow adds after placement:
+equivalence left one of 390 copies without a partner, and the random RTL
+compare starts copies from states of their own. Both items are listed as
+the tool's in `signoff/pending`, with `checks/register_copies.tcl` standing
+in. The top's latest full `signoff run` (signoff-top-6, on top-route-11,
+with the lane of lane-route-1) is OPEN only on `levels`, which waits for
+the lane. Flat timing across both levels and the flat clock targets still
+miss on top-route-11 (see "What is open").
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -33,12 +35,12 @@ test, stated in its commit message.
 | Coverage | 90% lines and branches | passed (top 99.5% lines, 99.2% branches) | f5a049a | signoff-lane-2, bench-1 |
 | Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | f5a049a | signoff-lane-2 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | f5a049a | bench-1 |
-| Lane setup and hold at SS and FF | no negative slack | +0.9 ps setup, +0.7 ps hold | 289270b | signoff-lane-2 |
-| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `rtl` open | 0ebb28c | signoff-lane-2 |
-| Lane DRC and LVS | clean | clean (10,822 markers in rules that stock blocks break) | 289270b | signoff-lane-2 |
-| Lane power on the workload | none stated | 22.8 mW at TT | 289270b | signoff-lane-2 |
-| Lane score path stages | 60 to 100% of the period | 57.0% to 99.9%, one stage (qk_reduce) under 60% | 289270b | lane-route-1 |
-| Lane insertion delay | at most 595 ps | 251 to 277 ps at SS, 27 ps skew (lane alone) | 289270b | lane-route-1 |
+| Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | b2f61ad | signoff-lane-4 |
+| Lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass, `equiv` fails and `rtl` is open on the register copies (both listed as the tool's) | b2f61ad | signoff-lane-4 |
+| Lane DRC and LVS | clean | clean | b2f61ad | signoff-lane-4 |
+| Lane power on the workload | none stated | 23.6 mW at TT | b2f61ad | signoff-lane-4 |
+| Lane score path stages | 60 to 100% of the period | 53.4% to 99.4%: qk_reduce now 85.3%, softmax_hold 53.4% under 60% (missed) | b2f61ad | lane-route-2 |
+| Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | b2f61ad | lane-route-2 |
 | Flat insertion and skew | at most 595 ps, 100 ps | 354.0 to 686.6 ps at SS, 332.6 ps skew (missed) | 8bb4b52 | checks-11 |
 | Flat timing | no negative slack | -144.2 ps setup at SS, -19.9 ps hold at FF (missed) | 11b4fe9 | checks-final-1 |
 | Flat timing after the last repair | no negative slack | -143.0 ps setup at SS, +0.7 ps hold at FF (missed) | ac70550 | flat-debug-1 |
@@ -53,8 +55,10 @@ test, stated in its commit message.
 | Top sign-off of top-route-9 | no negative slack | -45.7 ps setup (1), -1.4 ps hold (2), 3 data and 115 clock slew pins | 9d13ee6 | signoff-top-4 |
 | Top before the lane pin limits | no negative slack | -4.5 ps setup (2), -0.9 ps hold (1), 21 data and 70 clock slew pins | ac70550 | signoff-top-3 |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
+| Lane cells with a four-wide exponential (trial, set aside by its review) | 30,000 planned | 54,708 at W = 8 | 6f2eafc | lane-widths-2 |
+| Lane cells at synthesis | 30,000 planned | 66,542 at W = 8 | b2f61ad | lane-route-2 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
-| Lane utilization | 58% | 57.8% placed, 61.6% with the tree and hold buffers | 289270b | lane-route-1 |
+| Lane utilization | 58% on the placed lane | 58.5% placed, with 390 register copies | b2f61ad | lane-route-2 |
 | Top utilization (own region) | 53% | 22.0% at placement (missed) | af97d58 | top-route-3 |
 | Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |

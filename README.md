@@ -55,7 +55,7 @@ test, stated in its commit message.
 | Top sign-off of top-route-9 | no negative slack | -45.7 ps setup (1), -1.4 ps hold (2), 3 data and 115 clock slew pins | 9d13ee6 | signoff-top-4 |
 | Top before the lane pin limits | no negative slack | -4.5 ps setup (2), -0.9 ps hold (1), 21 data and 70 clock slew pins | ac70550 | signoff-top-3 |
 | Lane cells at first synthesis | 30,000 planned | 65,193 at W = 8 | be919cb | lane-widths-1 |
-| Lane cells with a four-wide exponential (trial, set aside by its review) | 30,000 planned | 54,708 at W = 8 | 6f2eafc | lane-widths-2 |
+| Lane cells with a four-wide exponential (trial, set aside by its review) | 30,000 planned | 54,708 at W = 8 | 81e61f7 with the trial patch | lane-widths-2 |
 | Lane cells at synthesis | 30,000 planned | 66,542 at W = 8 | b2f61ad | lane-route-2 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, with 390 register copies | b2f61ad | lane-route-2 |

@@ -248,8 +248,8 @@ $(TOP)/8_droute.odb: $(TOP)/7_groute.odb flow/detail_route.tcl flow/attn_top.set
 $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_1_eco.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco_final.tcl flow/net_split.tcl
-	$(call stage,$(TOP),8_1_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_eco $(OPENROAD) flow/eco_final.tcl)
+$(TOP)/8_1_eco.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco.tcl flow/net_split.tcl
+	$(call stage,$(TOP),8_1_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" $(OPENROAD) flow/eco.tcl)
 
 $(TOP)/8_1_eco.spef: $(TOP)/8_1_eco.odb flow/extract.tcl
 	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl)

@@ -504,14 +504,17 @@ the database and extraction of the one before.
 ============  =====================  ==========================================
 Stage         Script                 What it does
 ============  =====================  ==========================================
-8_1_eco       ``eco_final.tcl``      slew, setup and hold repair by the tool
-                                     on the detailed route, routing only the
-                                     changed nets
-8_2_eco       ``eco_final.tcl``      the same repair on the first one's
-                                     extracted wires
+8_1_eco       ``eco.tcl``            slew, setup and hold repair by the tool,
+                                     then every net routed again
+8_2_eco       ``eco_final.tcl``      the same repair with small margins,
+                                     routing only the changed nets
 ============  =====================  ==========================================
 
-Where the router of either stage finds a pin without an access point (DRT-1231),
+The first stage routes every net again because the timing repair stops
+with GRT-0703 in the global router's incremental mode when it starts from
+the detailed route (top-route-12). On the database of 8_1_eco, whose
+global routes were made in the same session, the incremental mode works.
+Where the router of 8_2_eco finds a pin without an access point (DRT-1231),
 old wires of untouched nets block it. The stage then reads the pin's name
 from its own log, removes the wires on that pin's cell and routes again, up
 to five times. You find each stage's log in ``build/attn_top/logs/`` and its

@@ -6,11 +6,15 @@ source flow/$level.settings.tcl
 source flow/checks.tcl
 source flow/scan_chains.tcl
 
-# Targets of the plan, which EXPECT="name=value ..." can override
+# Targets of the plan, which EXPECT="name=value ..." can override. This
+# check reads the globally placed netlist without the cells that placement
+# repair adds, so its utilization is a sanity check of the core's sizing
+# with a wider tolerance. The specification's figure is measured on the
+# placed design by checks/utilization.tcl.
 set targets {
   lane_utilization 0.58
   top_utilization 0.53
-  utilization_tolerance 0.01
+  utilization_tolerance 0.03
   max_aspect 1.3
   max_lane_channel 10.0
   lane_chains 7

@@ -290,11 +290,12 @@ Where a test has not been run yet, the table says so.
      - The specification's tolerance of 3 points on utilization is not in the
        requirements, which state 58% and 53% and relax no target.
      - minor
-     - The budget aims at 53% with no tolerance. The specification, the own
-       utilization check and the floorplan check now allow 1 point, for the
+     - The budget aims at 53% with no tolerance. The specification and the
+       own utilization check now allow 1 point on the placed design, for the
        rounding of the core to whole rows and sites and the buffers of
-       placement repair.
-     - ``checks/utilization.tcl`` and ``flow/check_floorplan.tcl``
+       placement repair. The floorplan check, a sanity check of the core's
+       sizing on the netlist before repair, keeps 3 points.
+     - ``checks/utilization.tcl``
    * - B14
      - The spine's drop of 1.7 to 3.5% at a 40 um bump pitch is already over
        the top's 2.5% share at its upper end, and the levers put the same power

@@ -434,6 +434,31 @@ The flow builds the trees as follows.
   The stage prints the arrivals before and after as lines that begin with
   ``clock:``.
 
+Flat clock budget
+~~~~~~~~~~~~~~~~~
+
+The specification's 595 ps and 100 ps count from the clock port to every
+flop and SRAM clock pin of both levels, at SS with the late arrival. The
+budget splits them between the levels as follows.
+
+==============================  ============  =================================
+Part                            Budget (SS)   Measured
+==============================  ============  =================================
+port to each lane's clock pin   330 ps        333.2 to 334.4 ps (top-route-12,
+                                              clock stage estimate)
+lane tree, pin to register      at most 265   183.5 to 242.2 ps (lane view of
+                                ps, window    lane-route-2)
+                                at most 60
+top flops and SRAMs             within the    496.7 to 553.7 ps against lane
+                                lanes'        registers at 516.7 to 576.6 ps
+                                window less   (top-route-12, clock stage
+                                80 ps         estimate)
+==============================  ============  =================================
+
+The lane tree's window, 59 ps in lane-route-2, is the largest share of the
+skew. The routed figures of both levels together are in ``runs/`` under the
+checks of each run.
+
 No clock net is split or buffered by hand after the clock tree stage. Figures
 measured on each run are in ``runs/``.
 

@@ -42,6 +42,12 @@ foreach net [$block getNets] {
   }
 }
 
+# Note each cell's master, so that only new and resized cells move later
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Keep the registers' masters. They stay in place for their clock wires, so
 # a larger register overlapped its neighbour (DPL-0033 in the final stage).
 set register_masters {}
@@ -68,22 +74,24 @@ puts "eco_final: [llength $data_splits] data buffers at slow pins"
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
-# Hold the clock tree's cells and sinks in place while legalizing
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# Hold every cell that the repair left as it was while legalizing, so
+# that only new and resized cells move. With the clock cells alone held,
+# legalization moved neighbours on 9,054 nets, and the incremental global
+# route of them had not ended after 45 minutes (top-route-12).
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend clock_cells $inst
-    }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
   }
+  $inst setPlacementStatus FIRM
+  lappend held_cells $inst
 }
 detailed_placement
-foreach inst $clock_cells {
+foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
 global_connect

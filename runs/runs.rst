@@ -128,6 +128,24 @@ the extracted wires.
      - n/a
      - n/a
      - PASS, 0 differences in 64 runs
+   * - top-route-12
+     - attn_top
+     - detailed route and 8_1_eco (SPEF); 8_2_eco routing
+     - -3.5 (8_1_eco)
+     - n/a
+     - -31.6 (FF, 8_1_eco)
+     - 0
+     - 0 (8_1_eco)
+     - 28,385 placed cells, 667 leaf delay buffers
+   * - flat-clock-12
+     - both
+     - ``checks/clock_tree.tcl`` on top-route-12's 8_1_eco with lane-route-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SS 478.3 to 611.3 ps (133.0 skew), FF 311.3 to 409.4 ps (98.0)
    * - signoff-lane-2
      - attn_lane
      - full sign-off

@@ -602,7 +602,7 @@ SS on placement wires.
 Step                                        Top sinks (ps)       Lane registers (ps)  Flat skew
 ==========================================  ===================  ===================  =========
 old tree, ``-balance_levels`` added         468.0 to 631.8       not balanced         n/a
-lane pins on a balanced tree                lanes 367.3 to 368.6 573.7 to 622.5       n/a
+lane pins balanced at 367.3 to 368.6 ps     not balanced         573.7 to 622.5       n/a
 leaf delays on whole nets                   542.6 to 848.2       571.7 to 620.5       305.6
 leaf delays on early sinks only             542.6 to 646.5       571.7 to 620.5       103.8
 chain limited by the latest sink            477.3 to 622.9       571.7 to 620.5       145.6
@@ -621,3 +621,73 @@ after the tree (the full clock stage), hold repair inserted 9,995 buffers at
 Before repair, 949 of the hold misses were fill registers into the SRAMs.
 BUFx24 at every split of the lane tree made the lane pins later (391 ps
 against 367), so the splits keep BUFx16f.
+
+top-route-12: the balanced clock, register copies and two repair stages
+-----------------------------------------------------------------------
+
+``make THREADS=8 route-top`` and then ``make THREADS=8 final-top`` from the
+lane of lane-route-2, at commits b2f61ad to df286c1: synthesis with kept
+flops, register copies after global placement, the lane tree and the
+balancing of ``flow/top_clock.tcl``, and the routed top repaired by the
+tool in 8_1_eco and 8_2_eco with no hand mending.
+
+============================  ================================================
+Stage                         Figures
+============================  ================================================
+synthesis                     21,533 cells, 5,717 flops
+register copies               172 copies and 161 inverters, 8 registers over
+                              24 loads before (worst 1,198), 0 after
+placement                     WNS +2.4 ps, 28,385 cells, core 475.8 x 424.7
+                              um
+clock stage                   lane pins 333.2 to 334.4 ps, top sinks 496.7 to
+                              553.7 ps against lane registers at 516.7 to
+                              576.6 ps (79.9 ps flat skew, estimate on M5
+                              wires), no chain buffer, 667 leaf delay
+                              buffers; hold repair 10,522 buffers at 4,370
+                              endpoints; setup -17.1 ps
+global route                  0 overflow, setup -32.9 ps, hold -44.7 ps SS
+                              and -35.6 ps FF (hold is repaired after
+                              routing)
+detailed route                0 violations, 978,490 um, 1,363 s
+8_1_eco, first try            ``eco_final.tcl`` on the detailed route stopped
+                              with GRT-0703 in ``repair_timing -setup`` at
+                              once (-11.9 ps, 6 endpoints)
+8_1_eco                       ``eco.tcl``: 462 hold buffers at 1,354
+                              endpoints, every net routed again, 0
+                              violations, 1,613 s; then setup -3.5 ps SS,
+                              hold -23.3 ps SS and -31.6 ps FF (512
+                              endpoints) on its extraction
+8_2_eco, first try            45 hold buffers at 648 endpoints (5 ps
+                              margin); legalization moved neighbours on
+                              9,054 nets, and their incremental global route
+                              ran 45 minutes without an end (stopped)
+8_2_eco                       the same repair with every unchanged cell held:
+                              1,361 nets routed again, global route in about
+                              a minute, detailed routing from 18,456
+                              violations down to 309 after 45 minutes, still
+                              running when this record was written
+============================  ================================================
+
+flat-clock-12
+~~~~~~~~~~~~~
+
+``checks/clock_tree.tcl`` on the routed database of 8_1_eco (0 routing
+violations, before the last hold repair), with a netlist written from it
+and the flow's own extraction (``8_1_eco.spef``, read for every corner;
+the script's label says sign-off extraction, which it is not here), and the
+sign-off netlist and extraction of lane-route-2 in each lane::
+
+    corner  clock     sinks  max ins (ps)  min ins (ps) skew (ps)  verdict
+    SS      clk       86899         611.3         478.3     133.0  FAIL
+    FF      clk       86899         409.4         311.3      98.0  pass
+
+Against checks-11 on top-route-11 (354.0 to 686.6 ps at SS, 332.6 ps skew;
+237.4 to 471.8 ps at FF, 234.4 ps) the skew fell by 200 ps at SS and meets
+the 100 ps at FF. At SS the latest sinks are lane registers
+(``lane[1].u_lane/control/next_query[28]``, 611.3 ps, 16 ps over the cap)
+and the earliest are fill registers of the top (478.3 ps). The clock stage
+had estimated 496.7 to 576.6 ps on M5 wires: routed, the lane pins came
+later and some of the top's leaves earlier than estimated. The next step is
+to balance against the lanes' window with a smaller skew goal, to take the
+lane pins' trunk on the upper layers, and to lower the lane's own 59 ps
+window.

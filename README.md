@@ -101,28 +101,30 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- The top's `levels` check needs a passing lane run; the lane is OPEN on a
-  tool item (`signoff/pending`).
-- Flat timing (`checks/flat_timing.tcl`, checks-11): func misses setup by
-  59.5 ps at SS and hold by 13.8 ps at FF, on port paths whose budgets count
-  from a mean clock arrival that includes the lanes' later registers. Shift
-  passes at every corner. The lane input miss of top-route-6b, from edges
-  that the lane's views did not limit, is gone since the views state 160 ps
-  at every lane pin (`runs/top-route.rst`).
-- Flat insertion delay and skew (checks-11): 354.0 to 686.6 ps at SS,
-  332.6 ps skew, against 595 ps and 100 ps. The lanes' clock pins spread
-  from 295 to 392 ps at SS and the lane adds about 260 ps.
-- The top's port skew at SS is 55.4 ps against its limit of 55.6 ps
-  (signoff-top-6), so a change near the scheduler's `req_data` registers
-  can break it.
-- Register fanout is far over 24 loads at the top's feeders and in the
-  lanes. The specification takes duplicate registers from placed timing,
-  so they belong in the flow after placement.
-- The top's own region is at 24.2% utilization against 53%, because the
-  lanes are about twice their planned size.
-- The routed lane is at 61.6% utilization against 58% within 3 points
-  (checks-11): it was placed at 57.8%, and the clock tree and hold buffers
-  add the rest.
+- Register copies: `flow/duplicate.tcl` takes every register of the lanes
+  and feeders to at most 24 loads (0 over at both levels in lane-route-2
+  and top-route-12), but sign-off's `equiv` left one of the lane's 390
+  copies without a partner and its random `rtl` compare starts copies from
+  states of their own. Both are listed as the tool's, and
+  `checks/register_copies.tcl` stands in. The same lane without copies
+  passes `rtl` (rtl-probe-2). The top's `levels` waits on the lane.
+- The top of top-route-12 (balanced clock, register copies, two repair
+  stages by the tool) has no full sign-off run yet in this repository's
+  records unless `runs/top-route.rst` names one. signoff-top-6 is the last
+  full run of a top, on top-route-11.
+- Flat insertion delay, skew and flat timing were last measured on
+  top-route-11 (checks-11): 354.0 to 686.6 ps at SS with 332.6 ps of skew,
+  and func setup -59.5 ps at SS. top-route-12's clock stage estimates 496.7
+  to 576.6 ps (79.9 ps) on placement wires, not yet measured flat on the
+  routed layout.
+- The lane's score-path table fails on softmax_hold at 53.4% of the period
+  (lane-route-2). qk_reduce, which failed before at 57.0%, is at 85.3%.
+- The top's own region is at 22.3% utilization on the placed top against
+  53%. The floorplan budget in `doc/floorplan.rst` shows that no lever
+  within the outline limits reaches 53% (best 38.3%).
+- The lane's exponentials are still nine side by side. A four-wide trial
+  (lane-widths-2, 54,708 cells at W = 8) was set aside by its review, whose
+  alternative (eight key units sharing the rescale) is not built.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.

@@ -238,3 +238,14 @@ flops) and all 64 top chains. The stage stopped without writing a database
 with ``DUPLICATE_LOADS=40`` (257 registers over the limit) and with its
 inverters left out (3,190 polarity faults). The equivalence and rtl checks
 of sign-off were not run on this trial.
+
+fanout-12 and utilization-12
+----------------------------
+
+``checks/register_fanout.tcl`` on the sign-off netlist of lane-route-2
+(signoff-lane-4) in each lane and a netlist written from top-route-12's
+8_1_eco: 0 registers over 24 loads, the largest 24 in the lanes and the
+feeders and 9 among the broadcast registers. PASS, against 1,536 over in
+checks-11. ``checks/utilization.tcl`` on the placed databases of both runs:
+lane 58.5% (pass, within 1 point of 58%), top 22.3% (FAIL against 53%);
+routed, the lane is at 62.0%.

@@ -146,6 +146,15 @@ the extracted wires.
      - n/a
      - n/a
      - SS 478.3 to 611.3 ps (133.0 skew), FF 311.3 to 409.4 ps (98.0)
+   * - fanout-12
+     - both
+     - ``register_fanout`` and ``utilization`` on lane-route-2 and top-route-12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 registers over 24; lane 58.5%, top 22.3% placed
    * - signoff-lane-2
      - attn_lane
      - full sign-off

@@ -41,7 +41,7 @@ test, stated in its commit message.
 | Lane power on the workload | none stated | 23.6 mW at TT | b2f61ad | signoff-lane-4 |
 | Lane score path stages | 60 to 100% of the period | 53.4% to 99.4%: qk_reduce now 85.3%, softmax_hold 53.4% under 60% (missed) | b2f61ad | lane-route-2 |
 | Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | b2f61ad | lane-route-2 |
-| Flat insertion and skew | at most 595 ps, 100 ps | 354.0 to 686.6 ps at SS, 332.6 ps skew (missed) | 8bb4b52 | checks-11 |
+| Flat insertion and skew | at most 595 ps, 100 ps | 478.3 to 611.3 ps at SS (133.0 ps skew), 311.3 to 409.4 ps at FF (98.0 ps), on the routed top before its last repair (missed at SS) | df286c1 | flat-clock-12 |
 | Flat timing | no negative slack | -144.2 ps setup at SS, -19.9 ps hold at FF (missed) | 11b4fe9 | checks-final-1 |
 | Flat timing after the last repair | no negative slack | -143.0 ps setup at SS, +0.7 ps hold at FF (missed) | ac70550 | flat-debug-1 |
 | Flat timing with lane pin limits | no negative slack | -59.5 ps setup at SS, -13.8 ps hold at FF, func mode; shift passes (missed) | 8bb4b52 | checks-11 |
@@ -59,11 +59,11 @@ test, stated in its commit message.
 | Lane cells at synthesis | 30,000 planned | 66,542 at W = 8 | b2f61ad | lane-route-2 |
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, with 390 register copies | b2f61ad | lane-route-2 |
-| Top utilization (own region) | 53% | 22.0% at placement (missed) | af97d58 | top-route-3 |
+| Top utilization (own region) | 53% on the placed top | 22.3% (missed) | b2f61ad | fanout-12 |
 | Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | 289270b | lane-route-1 |
-| Register fanout | at most 24 loads | 1,536 registers over 24 on the final netlists (missed) | 8bb4b52 | checks-11 |
+| Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | b2f61ad | fanout-12 |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.

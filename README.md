@@ -109,14 +109,14 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   `checks/register_copies.tcl` stands in. The same lane without copies
   passes `rtl` (rtl-probe-2). The top's `levels` waits on the lane.
 - The top of top-route-12 (balanced clock, register copies, two repair
-  stages by the tool) has no full sign-off run yet in this repository's
-  records unless `runs/top-route.rst` names one. signoff-top-6 is the last
-  full run of a top, on top-route-11.
-- Flat insertion delay, skew and flat timing were last measured on
-  top-route-11 (checks-11): 354.0 to 686.6 ps at SS with 332.6 ps of skew,
-  and func setup -59.5 ps at SS. top-route-12's clock stage estimates 496.7
-  to 576.6 ps (79.9 ps) on placement wires, not yet measured flat on the
-  routed layout.
+  stages by the tool) reached its first repair stage with 0 routing
+  violations. Its last repair stage was still in detailed routing when the
+  records were written, so it has no full sign-off run. signoff-top-6, on
+  top-route-11, is the last full sign-off of a top.
+- Flat insertion and skew on the routed top of top-route-12 before its last
+  repair (flat-clock-12): 478.3 to 611.3 ps at SS with 133.0 ps of skew,
+  against 595 ps and 100 ps. FF meets both. Flat timing was last measured
+  in full on top-route-11 (checks-11: func setup -59.5 ps at SS).
 - The lane's score-path table fails on softmax_hold at 53.4% of the period
   (lane-route-2). qk_reduce, which failed before at 57.0%, is at 85.3%.
 - The top's own region is at 22.3% utilization on the placed top against

@@ -249,3 +249,13 @@ feeders and 9 among the broadcast registers. PASS, against 1,536 over in
 checks-11. ``checks/utilization.tcl`` on the placed databases of both runs:
 lane 58.5% (pass, within 1 point of 58%), top 22.3% (FAIL against 53%);
 routed, the lane is at 62.0%.
+
+scan-shift-3 and reset-x-3
+--------------------------
+
+``tests/scan_shift.sh --level lane`` on the final lane netlist of
+lane-route-2: 7 of 7 chains of 1,448 flops shift, 10,134 scan flops with
+the register copies, 0 unscanned, in 54 s. ``tests/reset_x.sh --level
+gate`` on that lane netlist and a netlist written from top-route-12's
+8_1_eco passes in 160 s: no control output is unknown after reset. The
+top's own chains were not shifted on top-route-12.

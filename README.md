@@ -60,7 +60,7 @@ test, stated in its commit message.
 | Top cells at first synthesis | 14,000 planned | 24,407 at W = 8 | be919cb | top-place-2 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, with 390 register copies | b2f61ad | lane-route-2 |
 | Top utilization (own region) | 53% on the placed top | 22.3% (missed) | b2f61ad | fanout-12 |
-| Lane scan chains | at most about 1,500 flops | 7 chains of 1,385 to 1,386, all shift | 74065ce | scan-shift-1 |
+| Lane scan chains | at most about 1,500 flops | 7 chains of 1,448, all shift | b2f61ad | scan-shift-3 |
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | 289270b | lane-route-1 |
 | Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | b2f61ad | fanout-12 |

@@ -451,7 +451,8 @@ top's sign-off runs, flat-debug-1 and clock-split-trial-1) and
 checks-9 with flat-debug-2, checks-10, checks-11).
 Pictures: ``lane_place.png`` (lane-place-3), ``top_place.png``
 (top-place-3), ``lane_route1.png`` (lane-route-1), ``lane_route.png``
-(lane-route-2, final),
+(lane-route-2, final), ``top_route12_clock.png`` (top-route-12 after
+8_1_eco, clock nets only),
 ``top_route2_congestion.png`` (the congestion map of top-route-2 after one
 congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
 global routing) and ``top_route10.png`` (top-route-10, final) and ``top_route.png``

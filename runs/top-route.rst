@@ -668,6 +668,11 @@ detailed route                0 violations, 978,490 um, 1,363 s
                               running when this record was written
 ============================  ================================================
 
+``top_route12_clock.png`` shows the routed top of 8_1_eco with only its
+clock nets drawn: the trunk from the south-edge port up the middle channel,
+the balanced tree to the eight lane pins and the register tree in the
+spine.
+
 flat-clock-12
 ~~~~~~~~~~~~~
 

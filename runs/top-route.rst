@@ -696,3 +696,17 @@ later and some of the top's leaves earlier than estimated. The next step is
 to balance against the lanes' window with a smaller skew goal, to take the
 lane pins' trunk on the upper layers, and to lower the lane's own 59 ps
 window.
+
+``checks/flat_timing.tcl`` in mode func on the same files (the routed top
+before its last hold repair)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  verdict
+    func   SS         -109.4       -573.7      -23.3       -100.2  FAIL
+    func   TT           86.1          0.0      -24.7       -808.6  FAIL
+    func   FF          166.8          0.0      -31.6      -6019.5  FAIL
+
+The worst setup path at SS runs from ``scan_in[44]`` to a lane's scan input,
+and the port paths into the clock gate enables that missed in checks-11 no
+longer lead. The hold misses are the top's own (fill registers into the
+SRAMs, feeder registers into copies' scan inputs), as the flow's report of
+8_1_eco had them, which 8_2_eco repairs. Mode shift was not run.

@@ -664,8 +664,9 @@ detailed route                0 violations, 978,490 um, 1,363 s
 8_2_eco                       the same repair with every unchanged cell held:
                               1,361 nets routed again, global route in about
                               a minute, detailed routing from 18,456
-                              violations down to 309 after 45 minutes, still
-                              running when this record was written
+                              violations down to 4 at its 41st iteration
+                              after 95 minutes, still running when this
+                              record was written
 ============================  ================================================
 
 ``top_route12_clock.png`` shows the routed top of 8_1_eco with only its
@@ -695,7 +696,9 @@ had estimated 496.7 to 576.6 ps on M5 wires: routed, the lane pins came
 later and some of the top's leaves earlier than estimated. The next step is
 to balance against the lanes' window with a smaller skew goal, to take the
 lane pins' trunk on the upper layers, and to lower the lane's own 59 ps
-window.
+window. The slow convergence of 8_2_eco's detailed routing, around the
+hold buffers that legalization placed among held cells, is the other item
+to mend before the next top run.
 
 ``checks/flat_timing.tcl`` in mode func on the same files (the routed top
 before its last hold repair)::

@@ -709,7 +709,7 @@ before its last hold repair)::
     func   FF          166.8          0.0      -31.6      -6019.5  FAIL
 
 The worst setup path at SS runs from ``scan_in[44]`` to a lane's scan input,
-and the port paths into the clock gate enables that missed in checks-11 no
-longer lead. The hold misses are the top's own (fill registers into the
+and the port paths into the clock gate enables that missed in checks-11 are
+no longer the worst. The hold misses are the top's own (fill registers into the
 SRAMs, feeder registers into copies' scan inputs), as the flow's report of
 8_1_eco had them, which 8_2_eco repairs. Mode shift was not run.

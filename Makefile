@@ -134,7 +134,7 @@ $(LANE)/3_floorplan.odb: $(LANE)/2_scan.odb flow/floorplan_lane.tcl
 $(LANE)/4_pdn.odb: $(LANE)/3_floorplan.odb flow/pdn_lane.tcl
 	$(call stage,$(LANE),4_pdn,$(OPENROAD) flow/pdn_lane.tcl)
 
-$(LANE)/5_1_global.odb: $(LANE)/4_pdn.odb flow/global_place.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
+$(LANE)/5_1_global.odb: $(LANE)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
 	$(call stage,$(LANE),5_1_global,$(OPENROAD) flow/global_place.tcl)
 
 $(LANE)/5_1_duplicate.odb: $(LANE)/5_1_global.odb flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
@@ -229,7 +229,7 @@ $(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb flow/floorplan_top.tcl
 $(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl
 	$(call stage,$(TOP),4_pdn,LANE_DIR=$(LANE) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/5_1_global.odb: $(TOP)/4_pdn.odb $(LANE_LIBS) flow/global_place.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
+$(TOP)/5_1_global.odb: $(TOP)/4_pdn.odb $(LANE_LIBS) flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
 	$(call stage,$(TOP),5_1_global,LANE_DIR=$(LANE) $(OPENROAD) flow/global_place.tcl)
 
 $(TOP)/5_1_duplicate.odb: $(TOP)/5_1_global.odb $(LANE_LIBS) flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc

@@ -105,6 +105,51 @@ proc scan_out_sink {port} {
   return $bterm
 }
 
+# Remove the buffers between a chain's output driver and its port sink.
+# Timing-driven placement buffers the scan output net towards the chain's
+# earlier last flop, and those buffers stay where they were when stitching
+# moves the driver: in top-route-13 they sent scan_out[60] 160 um west and
+# back, 40.8 ps short at SS. The driver then drives the sink directly, and
+# the repair after placement buffers the new net.
+proc strip_scan_out_buffers {driver port} {
+  set block [ord::get_db_block]
+  set sink [scan_out_sink $port]
+  set sink_net [$sink getNet]
+  set driver_net [[$driver findITerm Y] getNet]
+  set net $driver_net
+  set stale {}
+  set stale_nets {}
+  while {$net ne $sink_net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set inst [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {[llength [$net getBTerms]] || $inst eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [llength $stale] >= 100} {
+      utl::error FLW 2 "scan_out\[$port\]: net [$net getName] does not lead to the port through buffers."
+    }
+    lappend stale $inst
+    set net [[$inst findITerm Y] getNet]
+    lappend stale_nets $net
+  }
+  if {![llength $stale]} {
+    return 0
+  }
+  $sink disconnect
+  $sink connect $driver_net
+  foreach inst $stale {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $stale_nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $stale]
+}
+
 # Order flops along a serpentine through rows, upwards or downwards
 proc serpentine {flops upward} {
   set row_height 270
@@ -262,8 +307,14 @@ proc stitch_chains {plan} {
         $sink disconnect
         $sink connect $out_net
         [$driver findITerm Y] connect $out_net
-      } elseif {[[$driver getMaster] getName] ne [$master getName]} {
-        $driver swapMaster $master
+      } else {
+        set stripped [strip_scan_out_buffers $driver $port]
+        if {$stripped} {
+          puts "scan: removed $stripped buffers behind scan_out_driver_$port"
+        }
+        if {[[$driver getMaster] getName] ne [$master getName]} {
+          $driver swapMaster $master
+        }
       }
       set driver_input [$driver findITerm A]
       $driver_input disconnect

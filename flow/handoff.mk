@@ -110,11 +110,22 @@ $(HANDOFF_DIR)/$(1)_func_$(call lower,$(3)).lib: $(2)/final.odb $(2)/final.spef 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_rule,$(1),$(2),$(3),$(mode)))
 endef
 
-# Rule of one standalone SDC (level, level folder, corner, mode)
+# Liberty files of one level at one corner (level, corner)
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+corner_liberty = $(foreach tag,$(VT_TAGS),$(NLDM)/asap7sc7p5t_AO_$(tag)VT_$(2)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(tag)VT_$(2)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(tag)VT_$(2)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(tag)VT_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(tag)VT_$(2)_nldm_220123.lib) \
+  $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_128x64.lib \
+  $(if $(filter attn_top,$(1)),$(LANE)/views/attn_lane_$(call lower,$(2)).lib)
+
+# Rule of one standalone SDC (level, level folder, corner, mode), written in
+# sta from sign-off's netlist and extraction of the corner
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)_$(4)_$(call lower,$(3)).sdc: $(2)/final.odb $(2)/final.spef flow/handoff_sdc.tcl flow/sdc/$(1).$(4).sdc
-	$$(call handoff_step,$(1)_$(4)_$(call lower,$(3))_sdc,LEVEL=$(1) LANE_DIR=$(LANE) CORNER=$(3) MODE=$(4) \
-	  DATABASE=$(2)/final.odb SPEF=$(2)/final.spef OUTPUT=$$@ $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl)
+$(HANDOFF_DIR)/$(1)_$(4)_$(call lower,$(3)).sdc: $(SIGNOFF_DIR)/$(1)/layout/final.v $(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
+  flow/handoff_sdc.tcl flow/sdc/$(1).$(4).sdc $(if $(filter attn_top,$(1)),$(LANE)/views/attn_lane_$(call lower,$(3)).lib)
+	$$(call handoff_step,$(1)_$(4)_$(call lower,$(3))_sdc,LEVEL=$(1) CORNER=$(3) MODE=$(4) \
+	  LIBERTY="$(call corner_liberty,$(1),$(3))" NETLIST=$(SIGNOFF_DIR)/$(1)/layout/final.v \
+	  SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef OUTPUT=$$@ sta -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl)
 
 endef
 

@@ -1,9 +1,21 @@
 # Standalone constraints of one level, mode and corner for integration
+#
+# Runs in sta on sign-off's netlist and extraction of this corner, as sign-off
+# times the block. In openroad, the mean clock arrival of the block's SDC
+# leaves out the SRAMs and the lanes, and in sta it counts them, so a copy
+# written in openroad took another reference register (2.26 ps off at SS in
+# shift mode, handoff-13).
 set level $::env(LEVEL)
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set output $::env(OUTPUT)
-source flow/libraries.tcl
-read_db $::env(DATABASE)
+
+# Read the corner's cells, the netlist and its extraction
+foreach file $::env(LIBERTY) {
+  read_liberty $file
+}
+read_verilog $::env(NETLIST)
+link_design $level
 read_spef $::env(SPEF)
 
 # Turn a port delay that counts from a register's clock pin into one that
@@ -68,8 +80,9 @@ foreach pattern {-reference_pin get_pins get_cells get_nets {\$} {\msource\M}} {
 set handle [open $output w]
 puts $handle "# $level constraints, mode $mode, corner $corner, for integration"
 puts $handle "#"
-puts $handle "# Written from the block's mode $mode SDC on its final database and"
-puts $handle "# extraction. The block's port budgets count from the mean arrival of"
+puts $handle "# Written from the block's mode $mode SDC on the final netlist and its"
+puts $handle "# extraction at corner $corner, in sta as sign-off times the block. The"
+puts $handle "# block's port budgets count from the mean arrival of"
 puts $handle "# its registers' clock. Here each port delay counts from the clock edge"
 puts $handle "# at the clock port instead, so an input delay is the budget plus that"
 puts $handle "# arrival at corner $corner, and an output delay the budget less it."

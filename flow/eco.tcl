@@ -49,17 +49,21 @@ foreach library [[ord::get_db] getLibs] {
 }
 set_dont_use $register_masters
 
-# Repair slew, setup, then hold. The margins cover the second routing of
-# every net below, which left hold at -5.1 ps with a 4 ps margin.
-set hold_margin 10
-repair_design -slew_margin 20 -cap_margin 20
+# Repair slew, setup, then hold. The margins cover the new routing of every
+# data net below. In top-route-13, routed again after margins of 10 ps, setup
+# ended at -4.6 ps and hold at -1.9 ps, and nets of 100 um took up to 1.8
+# times the wire capacitance of their earlier route (slew 239 ps before,
+# 484 ps after, against 320 ps), so slew is repaired to 60% of the limit.
+set setup_margin 20
+set hold_margin 15
+repair_design -slew_margin 40 -cap_margin 20
 
 # Split the data nets that the extracted wires leave slow
 source flow/net_split.tcl
 set data_splits [split_slow_loads [slow_data_loads] BUFx4f_ASAP7_75t_R slew_split]
 puts "eco: [llength $data_splits] data buffers at slow pins"
 
-repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Hold the cells on clock nets in place while legalizing, so that their

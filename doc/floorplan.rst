@@ -67,6 +67,13 @@ the east edge the path from a western lane crossed the die and missed its
 mode ``func`` budget by 105 ps at global route (run top-route-4). The top's
 own chains enter on the west edge and leave on the east edge.
 
+The chains are stitched again by location after global placement and
+after register duplication. Each chain's output driver then moves to its new
+last flop, and the buffers that placement had put on the output net for the
+earlier last flop are removed, so that the repair after placement buffers
+the new net. Left in, they sent ``scan_out[60]`` 160 um west and back and
+missed its budget by 40.8 ps at SS (signoff-top-7).
+
 The SRAMs block M1 to M4, so over the macros only M6 runs east to west. The
 channel between the tiers and the leaf bands carry the spine's horizontal buses
 on M2 and M4: the result buses of the western lanes, the row loads of the
@@ -539,6 +546,12 @@ Stage         Script                 What it does
 8_2_eco       ``eco.tcl``            the same on the first repair's database
                                      and extraction
 ============  =====================  ==========================================
+
+Each stage repairs slew to 60% of the limit, setup with a 20 ps margin and
+hold with a 15 ps margin, since the new routing moves every data net. With
+10 ps margins and slew repaired to 80% of the limit, top-route-13 ended at
+-4.6 ps setup and -1.9 ps hold, and nets of 100 um took up to 1.8 times the
+wire capacitance of their earlier route.
 
 Both stages keep the clock wires of every clock net whose pins did not
 change, and hold the cells on clock nets in place while legalizing, so

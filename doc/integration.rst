@@ -322,6 +322,10 @@ three SPEF files of a level hold the same parasitics.
 
 The standalone SDC names only ports, clocks and library cells. The block's
 own SDC counts each port delay from a register near the mean clock arrival.
+The standalone SDC is written in sta from sign-off's netlist and extraction
+of its corner, as sign-off times the block. Written in openroad, the mean
+arrival would leave out the SRAMs and the lanes and pick another register,
+which put every port of the top's shift SDC at SS 2.26 ps off (handoff-13).
 The standalone one counts it from the clock edge at the clock port, so an
 input delay there is the budget plus that register's arrival at the corner
 of the file, and an output delay is the budget less that arrival. A path

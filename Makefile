@@ -255,13 +255,13 @@ $(TOP)/8_droute.odb: $(TOP)/7_groute.odb flow/detail_route.tcl flow/attn_top.set
 $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_1_eco.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl
+$(TOP)/8_1_eco.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl flow/clock_balance.tcl flow/top_clock.tcl
 	$(call stage,$(TOP),8_1_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" $(OPENROAD) flow/eco.tcl)
 
 $(TOP)/8_1_eco.spef: $(TOP)/8_1_eco.odb flow/extract.tcl
 	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_2_eco.odb: $(TOP)/8_1_eco.odb $(TOP)/8_1_eco.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl
+$(TOP)/8_2_eco.odb: $(TOP)/8_1_eco.odb $(TOP)/8_1_eco.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl flow/clock_balance.tcl flow/top_clock.tcl
 	$(call stage,$(TOP),8_2_eco,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco.tcl)
 
 $(TOP)/8_2_eco.spef: $(TOP)/8_2_eco.odb flow/extract.tcl

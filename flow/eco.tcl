@@ -37,6 +37,16 @@ foreach net [$block getNets] {
   }
 }
 
+# Balance the top's sinks to the lanes' registers on the routed clock. The
+# changed clock nets lose their wires below and are routed again.
+if {$level eq "attn_top"} {
+  source flow/clock_balance.tcl
+  set routed_skew_goal 80
+  set routed_clock_rounds 2
+  set clock_changes [balance_routed_clock $build/$input.spef]
+  puts "eco: [llength $clock_changes] clock delay buffers added or removed"
+}
+
 # Keep the registers' masters. They stay in place for their clock wires, so
 # a larger register overlapped its neighbour (DPL-0033 in the final stage).
 set register_masters {}
@@ -67,7 +77,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Hold the cells on clock nets in place while legalizing, so that their
-# clock wires stay
+# clock wires stay. The delay buffers of the routed balancing are new and
+# get legal places.
 set held_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -75,7 +86,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match routed_clock_delay* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       lappend held_cells $inst
     }

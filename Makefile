@@ -27,7 +27,7 @@ CORNERS ?= SS FF
 # Routed database of each level that the final stage takes: the detailed
 # route, or the last repair on it
 LANE_ROUTED ?= 8_droute
-TOP_ROUTED ?= 8_2_eco
+TOP_ROUTED ?= 8_3_fix
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM := offscreen
@@ -266,6 +266,12 @@ $(TOP)/8_2_eco.odb: $(TOP)/8_1_eco.odb $(TOP)/8_1_eco.spef flow/eco.tcl flow/net
 
 $(TOP)/8_2_eco.spef: $(TOP)/8_2_eco.odb flow/extract.tcl
 	$(call stage,$(TOP),8_2_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_2_eco $(OPENROAD) flow/extract.tcl)
+
+$(TOP)/8_3_fix.odb: $(TOP)/8_2_eco.odb $(TOP)/8_2_eco.spef flow/eco_fix.tcl flow/route_retry.tcl
+	$(call stage,$(TOP),8_3_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" $(OPENROAD) flow/eco_fix.tcl)
+
+$(TOP)/8_3_fix.spef: $(TOP)/8_3_fix.odb flow/extract.tcl
+	$(call stage,$(TOP),8_3_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_3_fix $(OPENROAD) flow/extract.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

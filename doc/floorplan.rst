@@ -445,6 +445,13 @@ The flow builds the trees as follows.
   share a buffer, and each SRAM gets a buffer at its own pin.
   The stage prints the arrivals before and after as lines that begin with
   ``clock:``.
+* Each repair stage after detailed routing balances the top's sinks again
+  on the extracted clock (``flow/clock_balance.tcl``). A group of sinks more
+  than 80 ps before the lanes' last register gets a BUFx4, and a delay
+  buffer whose sinks all come after that register is taken out, for two
+  rounds. The repair stage then routes the changed clock nets again. The
+  clock stage's placement estimate put the routed sinks up to 41 ps early
+  and 27 ps late (top-route-14 at detailed route).
 
 Flat clock budget
 ~~~~~~~~~~~~~~~~~
@@ -545,15 +552,34 @@ Stage         Script                 What it does
                                      then every data net routed again
 8_2_eco       ``eco.tcl``            the same on the first repair's database
                                      and extraction
+8_3_fix       ``eco_fix.tcl``        a buffer in the middle of each net that
+                                     the extraction leaves over the slew
+                                     limit, slew, setup and hold repair by the
+                                     tool, then only the changed nets routed
 ============  =====================  ==========================================
 
-Each stage repairs slew to 60% of the limit, setup with a 20 ps margin and
+The first two stages repair slew to 60% of the limit, setup with a 20 ps margin and
 hold with a 15 ps margin, since the new routing moves every data net. With
 10 ps margins and slew repaired to 80% of the limit, top-route-13 ended at
 -4.6 ps setup and -1.9 ps hold, and nets of 100 um took up to 1.8 times the
 wire capacitance of their earlier route.
 
-Both stages keep the clock wires of every clock net whose pins did not
+The tool's slew repair estimates each net that it visits from placement,
+so it does not see a net whose route came out long. The last stage finds
+those from the extraction and buffers each halfway between its driver and
+its slow loads. It repairs with margins of 10% for slew and 5 ps for
+setup and hold, legalizes only the new and resized cells, and routes only
+the nets whose pins changed or moved, through the global router's
+incremental mode. The other nets keep the wires that the extraction
+measured.
+
+Kept clock wires still move with the data around them. After the first
+repair stage routed the data again, the lanes' clock pins came 13 to 19 ps
+later than at detailed route, with the same wires, since the new data wires
+beside the feed added coupling: the second trunk net's capacitance rose by
+40% (top-route-14).
+
+The first two stages keep the clock wires of every clock net whose pins did not
 change, and hold the cells on clock nets in place while legalizing, so
 that the clock arrivals that the repair saw hold after routing. Routed
 again with the data, the clock moved by up to 17 ps a sink and left hold at

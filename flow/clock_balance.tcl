@@ -59,6 +59,17 @@ proc sink_times {arrivals} {
   return $times
 }
 
+# A buffer name not yet taken, with a count appended where an earlier
+# repair stage took it, with its output net of the same name
+proc free_name {name} {
+  set block [ord::get_db_block]
+  set free $name
+  for {set copy 1} {[$block findNet $free] ne "NULL" || [$block findInst ${free}_buffer] ne "NULL"} {incr copy} {
+    set free ${name}_$copy
+  }
+  return $free
+}
+
 # Read the extraction again after the clock changed, with the placement
 # estimate first for the new nets
 proc read_routed_parasitics {spef} {
@@ -140,7 +151,7 @@ proc balance_routed_clock {spef} {
       }
       set index 0
       foreach group [near_groups $places [ord::microns_to_dbu $clock_delay_radius]] {
-        set name routed_clock_delay_${round}_${added}_$index
+        set name [free_name routed_clock_delay_${round}_${added}_$index]
         delay_loads $net [lmap entry $group {lindex $entry 0}] $clock_delay_buffer $name
         lappend changed "+${name}_buffer"
         incr index

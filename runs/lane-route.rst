@@ -163,3 +163,26 @@ tool's own lines::
     PASS  gatesim      18 of 18 items passed, 1945 s
     SIGNOFF OPEN attn_lane (not signed off): 26 passed; open: equiv, rtl;
     not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+signoff-lane-6
+--------------
+
+The lane built again from the sources at commit 868c4bc (chain stitching
+changed), with ``make THREADS=8``, then ``signoff run
+signoff/attn_lane.toml -j 4 --record`` with signoff 1.6d, to try the two
+tool items again. The new lane's views, abstract and detailed route match
+lane-route-2 byte for byte. Its netlist differs from lane-route-2 in four
+scan output net names only, which carried the time of their creation. The
+tool's own lines::
+
+    OPEN  rtl          5 of 6 items passed, 1185 s
+    OPEN  equiv        4 of 5 items passed, 1275 s
+            note: 1 registers of the final netlist have no partner:
+            softmax.accumulate.one_subtract$_DFF_P__dup1
+    PASS  gatesim      18 of 18 items passed, 1515 s
+    PASS  drc          3 of 3 items passed, 1571 s
+    SIGNOFF OPEN attn_lane (not signed off): 25 passed; open: equiv, rtl;
+    not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup slack +7.2 ps and hold +1.3 ps, as in signoff-lane-5. ``record``
+counts as not applicable here since the figures were written, not compared.

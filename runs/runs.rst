@@ -191,6 +191,15 @@ the extracted wires.
      - n/a
      - clean
      - OPEN, 26 pass; equiv and rtl open (tool items)
+   * - signoff-lane-6
+     - attn_lane
+     - full sign-off of the lane built again at 868c4bc (same layout)
+     - +7.2
+     - 0
+     - +1.3
+     - n/a
+     - clean
+     - OPEN, 25 pass; equiv and rtl open (tool items)
    * - signoff-top-7
      - attn_top
      - full sign-off of top-route-13

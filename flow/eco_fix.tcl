@@ -1,0 +1,157 @@
+# Last repair on the routed top, routing only the changed nets
+#
+# The repair stages route every data net again, and each new routing leaves
+# a few nets slower than the repair saw: after two stages, 31 pins broke the
+# slew limit on the top of top-route-13 repaired again (eco-trial-1). This
+# stage repairs what remains on the extraction of the last repair stage and
+# routes only the nets whose pins changed or moved, so that the other nets
+# keep the wires that the extraction measured.
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source flow/libraries.tcl
+source flow/$level.settings.tcl
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_2_eco"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_3_fix"}]
+read_db $build/$input.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# Read the routed wires at each corner, with the placement estimate first
+# for the nets that the repair adds
+source flow/tree_constraints.tcl
+estimate_parasitics -placement
+foreach name $corners {
+  read_spef -corner $name $build/$input.spef
+}
+set block [ord::get_db_block]
+source flow/route_retry.tcl
+
+# Note each net's pins and each cell's master
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Keep the registers' masters, which stay in place for their clock wires
+set register_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isSequential]} {
+      lappend register_masters [$master getName]
+    }
+  }
+}
+set_dont_use $register_masters
+
+# Buffer the middle of each data net whose extracted wires leave a load
+# over the slew limit. The tool's repair estimates each net that it visits
+# from placement and does not see these: on eco-trial-1 it left all 16 such
+# pins as they were. Each new buffer drives the slow loads from halfway
+# between the driver and their centre, and keeps its place in the repair.
+source flow/net_split.tcl
+set slow_by_net [dict create]
+foreach pin [slow_data_loads] {
+  dict lappend slow_by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set index 0
+set slew_buffers {}
+dict for {net_name pins} $slow_by_net {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle_x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
+  set middle_y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
+  insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
+    -buffer_name slew_fix_$index -net_name slew_fix_net_$index
+  incr index
+
+  # Find the new buffer from its load, since a buffer for one load pin
+  # takes a name of the tool's own
+  set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  if {[[$buffer getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
+    utl::error FLW 31 "no new buffer drives [get_full_name [lindex $pins 0]]"
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend slew_buffers [$buffer getName]
+}
+puts "eco_fix: $index buffers in the middle of slow data nets"
+
+# Repair slew, setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+foreach name $slew_buffers {
+  unset_dont_touch [get_cells $name]
+}
+
+# Start the global router's incremental mode, and connect each pin of the
+# changed nets again, so that the router notes them
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+global_route -start_incremental
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Legalize the new and resized cells only
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+  }
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Remove the wires of the nets whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    remove_net_wire $net
+    incr changed
+  }
+}
+puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
+
+# Route the changed nets, globally and then in detail
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+route_with_retry $reports/${output}_drc.rpt $build/logs/$output.log
+
+write_db $build/$output.odb

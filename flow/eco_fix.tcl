@@ -50,55 +50,62 @@ foreach library [[ord::get_db] getLibs] {
 }
 set_dont_use $register_masters
 
-# Buffer the middle of each data net whose extracted wires leave a load
-# over the slew limit. The tool's repair estimates each net that it visits
-# from placement and does not see these: on eco-trial-1 it left all 16 such
-# pins as they were. Each new buffer drives the slow loads from halfway
-# between the driver and their centre, and keeps its place in the repair.
+# Drive each data net whose extracted wires leave a load over the slew
+# limit from a BUFx12f: a buffer driver is swapped for one, and any other
+# driver gets one at its output. The tool's repair estimates each net that
+# it visits from placement and does not see these: on eco-trial-1 it left
+# all 16 such pins as they were. A buffer halfway to the loads served
+# where the middle was free, but over an SRAM it was legalized away and one
+# load's slew rose to 586 ps (eco-trial-2). Both kinds keep their cell
+# through the repair.
 source flow/net_split.tcl
+set strong_master BUFx12f_ASAP7_75t_R
 set slow_by_net [dict create]
 foreach pin [slow_data_loads] {
   dict lappend slow_by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-set index 0
-set slew_buffers {}
+set swapped 0
+set inserted 0
+set strong_drivers {}
 dict for {net_name pins} $slow_by_net {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [$driver getAvgXY] - driver_x driver_y
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
+  set driver_inst [$driver getInst]
+  if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+    if {[[$driver_inst getMaster] getName] ne $strong_master} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $strong_master]
+      incr swapped
+    }
+    lappend strong_drivers [$driver_inst getName]
+    continue
   }
-  set middle_x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
-  set middle_y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
-  insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_R \
-    -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
-    -buffer_name slew_fix_$index -net_name slew_fix_net_$index
-  incr index
+  lassign [$driver getAvgXY] - driver_x driver_y
+  insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $strong_master \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name slew_fix_$inserted -net_name slew_fix_net_$inserted
+  incr inserted
 
   # Find the new buffer from its load, since a buffer for one load pin
   # takes a name of the tool's own
   set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-  if {[[$buffer getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
+  if {[[$buffer getMaster] getName] ne $strong_master} {
     utl::error FLW 31 "no new buffer drives [get_full_name [lindex $pins 0]]"
   }
-  set_dont_touch [get_cells [$buffer getName]]
-  lappend slew_buffers [$buffer getName]
+  lappend strong_drivers [$buffer getName]
 }
-puts "eco_fix: $index buffers in the middle of slow data nets"
+foreach name $strong_drivers {
+  set_dont_touch [get_cells $name]
+}
+puts "eco_fix: [dict size $slow_by_net] slow data nets, $swapped drivers swapped for $strong_master, $inserted buffers inserted"
 
 # Repair slew, setup and hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-foreach name $slew_buffers {
+foreach name $strong_drivers {
   unset_dont_touch [get_cells $name]
 }
 

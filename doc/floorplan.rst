@@ -552,9 +552,9 @@ Stage         Script                 What it does
                                      then every data net routed again
 8_2_eco       ``eco.tcl``            the same on the first repair's database
                                      and extraction
-8_3_fix       ``eco_fix.tcl``        a buffer in the middle of each net that
-                                     the extraction leaves over the slew
-                                     limit, slew, setup and hold repair by the
+8_3_fix       ``eco_fix.tcl``        a BUFx12f driving each net that the
+                                     extraction leaves over the slew limit,
+                                     slew, setup and hold repair by the
                                      tool, then only the changed nets routed
 ============  =====================  ==========================================
 
@@ -566,8 +566,10 @@ wire capacitance of their earlier route.
 
 The tool's slew repair estimates each net that it visits from placement,
 so it does not see a net whose route came out long. The last stage finds
-those from the extraction and buffers each halfway between its driver and
-its slow loads. It repairs with margins of 10% for slew and 5 ps for
+those from the extraction and drives each from a BUFx12f, swapped in for a
+buffer driver or placed at the output of any other driver. A buffer
+halfway to the loads fell on an SRAM where a net crossed one, and was
+legalized away (eco-trial-2). It repairs with margins of 10% for slew and 5 ps for
 setup and hold, legalizes only the new and resized cells, and routes only
 the nets whose pins changed or moved, through the global router's
 incremental mode. The other nets keep the wires that the extraction

@@ -64,7 +64,7 @@ set slow_by_net [dict create]
 foreach pin [slow_data_loads] {
   dict lappend slow_by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-set swapped 0
+set swapped {}
 set inserted 0
 set strong_drivers {}
 dict for {net_name pins} $slow_by_net {
@@ -76,8 +76,7 @@ dict for {net_name pins} $slow_by_net {
   set driver_inst [$driver getInst]
   if {[string match BUF* [[$driver_inst getMaster] getName]]} {
     if {[[$driver_inst getMaster] getName] ne $strong_master} {
-      $driver_inst swapMaster [[ord::get_db] findMaster $strong_master]
-      incr swapped
+      lappend swapped $driver_inst
     }
     lappend strong_drivers [$driver_inst getName]
     continue
@@ -96,10 +95,21 @@ dict for {net_name pins} $slow_by_net {
   }
   lappend strong_drivers [$buffer getName]
 }
+
+# Swap the buffer drivers after the insertions, and estimate and read the
+# extraction again. A swap between insertions left the estimator in an
+# inconsistent state (EST-0104).
+foreach inst $swapped {
+  $inst swapMaster [[ord::get_db] findMaster $strong_master]
+}
+estimate_parasitics -placement
+foreach name $corners {
+  read_spef -corner $name $build/$input.spef
+}
 foreach name $strong_drivers {
   set_dont_touch [get_cells $name]
 }
-puts "eco_fix: [dict size $slow_by_net] slow data nets, $swapped drivers swapped for $strong_master, $inserted buffers inserted"
+puts "eco_fix: [dict size $slow_by_net] slow data nets, [llength $swapped] drivers swapped for $strong_master, $inserted buffers inserted"
 
 # Repair slew, setup and hold
 repair_design -slew_margin 10 -cap_margin 10

@@ -508,9 +508,9 @@ the extracted wires.
      - 3 of 7 pass, as checks-10
 
 Records: ``lane-widths-1.rst``, ``lane-widths-2.rst``, ``lane-place.rst``, ``top-place.rst``,
-``lane-route.rst`` (with signoff-lane-2 to 5), ``top-route.rst`` (with the
+``lane-route.rst`` (with signoff-lane-2 to 6), ``top-route.rst`` (with the
 top's sign-off runs, flat-debug-1, clock-split-trial-1, flat-clock-12 and
-13 and top-clock-trial-2) and ``checks.rst`` (bench-1, scan-shift-1 to 4,
+13, top-clock-trial-2, eco-trial-1 and 2 and top-route-14) and ``checks.rst`` (bench-1, scan-shift-1 to 4,
 checks-placed-1, checks-final-1, checks-9 with flat-debug-2, checks-10,
 checks-11, checks-13, reset-x-3 and 4). The worst paths of signoff-lane-5
 and signoff-top-7 are in ``worst-paths-lane.rst`` and
@@ -522,10 +522,11 @@ Pictures: ``lane_place.png`` (lane-place-3), ``top_place.png``
 ``top_route2_congestion.png`` (the congestion map of top-route-2 after one
 congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
 global routing) and ``top_route10.png`` (top-route-10, final) and ``top_route.png``
-(top-route-13, final; top-route-11 until the commit that records
-checks-13),
-``top_route13_cells.png`` (a window of top-route-13's spine, 100 to 220
-um by 160 to 260 um, drawn without wires so that the cells show) and
+(top-route-14, final; top-route-13 until the commit that records
+signoff-top-8, top-route-11 until the commit that records checks-13),
+``top_route13_cells.png`` and ``top_route14_cells.png`` (a window of the
+spine of top-route-13 and top-route-14, 100 to 220 um by 160 to 260 um,
+drawn without wires so that the cells show) and
 ``lane_route_cells.png`` (lane-route-2, final, without wires, 800 pixels wide), both by
 ``flow/pictures.tcl``. signoff-lane-2 judged the layout of lane-route-1. The
 placement runs before lane-place-3 and top-place-3, and top-route-1, kept no

@@ -556,7 +556,17 @@ Stage         Script                 What it does
                                      extraction leaves over the slew limit,
                                      slew, setup and hold repair by the
                                      tool, then only the changed nets routed
+                                     (not in the default flow, see below)
 ============  =====================  ==========================================
+
+The final stage takes 8_2_eco unless you set ``TOP_ROUTED=8_3_fix``. On
+top-route-14 the last stage met setup within 3.6 ps and left 14 slew pins
+in the flow's extraction, against -46.3 ps and 58 pins from 8_2_eco, but
+sign-off's ``lvs`` found 10 of its new nets open: the lanes' input pins
+and the buffers that the stage put in were not joined by the detailed
+route, which reported no violation (signoff-top-8, stopped after
+``lvs``). Until the stage routes its new nets completely it stays out of
+the default flow.
 
 The first two stages repair slew to 60% of the limit, setup with a 20 ps margin and
 hold with a 15 ps margin, since the new routing moves every data net. With

@@ -301,8 +301,8 @@ proc stitch_chains {plan} {
         set driver [odb::dbInst_create $block $master $driver_name]
         set sink [scan_out_sink $port]
         set out_net [odb::dbNet_create $block "scan_out_net_$port"]
-        if {$out_net eq "NULL"} {
-          set out_net [odb::dbNet_create $block "scan_out_net_${port}_[clock milliseconds]"]
+        for {set copy 1} {$out_net eq "NULL"} {incr copy} {
+          set out_net [odb::dbNet_create $block "scan_out_net_${port}_$copy"]
         }
         $sink disconnect
         $sink connect $out_net

@@ -327,3 +327,48 @@ block's own SDC, the same amount for each, and func at SS differs by up to
 is set before the port delays in the shift SDC, so the order of reading,
 which ``flow/handoff_sdc.tcl`` depends on, does not explain it. The miss
 stays listed as a failing part of the hand-off check.
+
+checks-14, scan-shift-5 and reset-x-5
+-------------------------------------
+
+``CHECKS_OUT=build/checks14 THREADS=4 checks/run_all.sh`` on the sign-off
+files of signoff-top-9 (top-route-14) and signoff-lane-6, at commit
+d31e15f. The script's own lines::
+
+    run_all: utilization FAILED, exit 1 in 16 s (utilization: FAIL (1 over the limit))
+    run_all: channels: PASS in 9 s
+    run_all: slvt_share: PASS in 7 s
+    run_all: register_fanout: PASS in 22 s
+    run_all: register_copies: PASS in 16 s
+    run_all: score_path FAILED, exit 1 in 81 s (score_path: FAIL (1 over the limit))
+    run_all: clock_tree FAILED, exit 1 in 544 s (clock_tree: FAIL (1 over the limit))
+    run_all: flat_timing FAILED, exit 1 in 1533 s (flat_timing: FAIL (2 over the limit))
+    4 passed, 4 failed
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+utilization                 top 22.3% placed, against 53% (as checks-13)
+score_path                  softmax_hold at 53.4% (the same lane)
+clock_tree                  SS 541.3 to 625.4 ps, 84.1 ps skew; FF 340.9
+                            to 420.1 ps, 79.2 ps; skew met at both
+                            corners, the 595 ps cap missed at SS
+flat_timing                 func SS setup -96.4 ps (TNS -1004.5 ps),
+                            u_row_stage/lane_load_data[570] into lane[7]'s
+                            control/load_data_q[58]; func FF hold -4.0 ps;
+                            TT and shift meet
+==========================  ==========================================
+
+The flat skew at SS fell from 116.2 ps (checks-13) to 84.1 ps with the
+balancing on the routed clock. The latest sink is inside lane[6]
+(``control/next_query[28]``) at 625.4 ps, since the lanes' clock pins came
+later in the repair stages (see top-route-14), and the earliest is the
+SRAM ``u_kv_buffer/key_bank[1]`` at 541.3 ps. Flat setup at SS is worse than in checks-13
+(-53.9 ps); its worst path is the one that sign-off's slack check fails at
+-46.3 ps with the lane's model.
+
+``tests/scan_shift.sh --lane build/attn_lane/final.v --top
+build/attn_top/final.v --jobs 2 --out build/scan_shift14`` (scan-shift-5)
+shifted all 7 lane chains and all 64 top chains (376 s), and
+``tests/reset_x.sh --level both`` (reset-x-5) passed at RTL and at gate
+level (158 s), both on the final netlists of top-route-14 and the lane.

@@ -209,6 +209,51 @@ the extracted wires.
      - n/a
      - clean
      - FAIL, 24 pass; slack, clocks, electrical, goals fail
+   * - top-route-14
+     - attn_top
+     - chains restitched without placement's buffers, leaf delay groups, routed balancing, final from 8_2_eco
+     - -46.3 (flow)
+     - -146.3 (flow)
+     - -4.0 (flow, FF)
+     - 0
+     - clean
+     - 58 slew pins at SS in the flow's extraction
+   * - signoff-top-8
+     - attn_top
+     - sign-off of the final from 8_3_fix, stopped after lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 nets open
+     - stopped, lvs FAIL
+   * - signoff-top-9
+     - attn_top
+     - full sign-off of top-route-14
+     - -46.3
+     - -139.3
+     - -4.0
+     - 0
+     - clean
+     - FAIL on the stale clocks row only; slack, electrical, levels, goals open
+   * - signoff-clocks-14
+     - attn_top
+     - ``--only clocks`` on top-route-14, pending row removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clocks PASS, 16 of 16
+   * - checks-14
+     - both
+     - own checks on signoff-top-9 and signoff-lane-6 files, scan-shift-5, reset-x-5
+     - -96.4 (flat)
+     - -1004.5
+     - -4.0 (flat, FF)
+     - n/a
+     - n/a
+     - 4 of 8 pass; flat skew met, cap missed
    * - checks-13
      - both
      - own checks on signoff-top-7 and signoff-lane-5 files

@@ -148,20 +148,23 @@ register window.
      - FF
      - Run
    * - mean of the top's registers, where the port budgets count from
-     - 503.5 ps
-     - 324.1 ps
-     - signoff-top-7
+     - 526.0 ps
+     - 341.4 ps
+     - signoff-top-9
    * - every flop and SRAM clock pin of both levels
-     - 486.4 to 602.6 ps
-     - 308.6 to 401.2 ps
-     - checks-13
+     - 541.3 to 625.4 ps
+     - 340.9 to 420.1 ps
+     - checks-14
    * - lane alone, from its own clock pin, late with derates
      - 210.3 to 254.3 ps
      - n/a
      - lane-route-2
 
-The port registers sit within 47.6 ps of their mean at SS, and the mean
-``cfg_clk`` arrival is 108.9 ps at SS and 67.7 ps at FF (signoff-top-7).
+The port registers sit within 47.8 ps of their mean at SS, and the mean
+``cfg_clk`` arrival is 107.3 ps at SS and 65.9 ps at FF (signoff-top-9).
+At SS the lanes' registers reach 625.4 ps, 30 ps past the specification's
+595 ps, so a neighbouring engine that assumes the cap sees this block's
+latest flops up to 30 ps later.
 
 Drive ``clk`` as one sink of your tree, from a buffer at least as strong as
 the BUFx4_ASAP7_75t_R that the constraints assume, with a transition within
@@ -214,6 +217,12 @@ sources.
    * - static drop inside a lane
      - 0.40% on VDD, 0.41% on VSS, limit 0.5%
      - signoff-lane-5
+
+These figures come from the layout of top-route-13. On top-route-14,
+signoff-top-9 read 119.6 mW and 2.07% on VDD without the lanes' power,
+since the lane's GDS had been written again after the lane's own run and
+the power check then takes nothing for a lane. Expect the lanes to add
+about the same share as in signoff-top-7.
 
 The specification allows 3% of static drop per rail, shared as 2.5% at the
 top and 0.5% inside a lane, so your grid up to the bumps has no share of it

@@ -464,7 +464,10 @@ budget splits them between the levels as follows.
 Part                            Budget (SS)   Measured
 ==============================  ============  =================================
 port to each lane's clock pin   330 ps        333.2 to 334.4 ps (top-route-13,
-                                              clock stage estimate)
+                                              clock stage estimate); 340.1
+                                              to 356.6 ps routed, 359.0 to
+                                              370.2 ps after the first
+                                              repair stage (top-route-14)
 lane tree, pin to register      at most 265   210.3 to 254.3 ps, late with
                                 ps, window    derates (lane view stage of
                                 at most 60    lane-route-2)

@@ -354,9 +354,9 @@ delays that ignore clock latency left out of both. Both netlists,
 the top model and every SDC must read into sta with no unresolved cell and
 no warning. It then shows each part failing once on a bad copy (a pin moved
 by 0.5 um, a setup arc 10 ps late, an input delay 20 ps late, an unknown
-cell, a missing GDS). The largest timing
-difference on the final databases is to be filled in here from the final
-run.
+cell, a missing GDS). On the views of top-route-14 (handoff-14) all 20
+parts pass, with a largest difference of 0.001 ps for the models and for
+the standalone SDCs of both modes.
 
 What is not signed off
 ----------------------

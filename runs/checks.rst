@@ -372,3 +372,27 @@ build/attn_top/final.v --jobs 2 --out build/scan_shift14`` (scan-shift-5)
 shifted all 7 lane chains and all 64 top chains (376 s), and
 ``tests/reset_x.sh --level both`` (reset-x-5) passed at RTL and at gate
 level (158 s), both on the final netlists of top-route-14 and the lane.
+
+handoff-14
+----------
+
+``make handoff HANDOFF_DIR=... THREADS=6`` and ``make check-handoff`` on
+the final databases of top-route-14 and the lane, after signoff-top-9, at
+commit 073f886. The standalone SDCs are now written in sta from sign-off's
+netlist and extraction of each corner. The check's own lines::
+
+    PASS attn_top Liberty at SS
+      note: largest difference 0.001 ps against 2.0 ps
+    PASS attn_top mode func SDC at SS
+      note: 1518 port slacks compared, largest difference 0.001 ps against
+      2.0 ps; 4 path delays that ignore clock latency left out in both
+    PASS attn_top mode shift SDC at SS
+      note: 406 port slacks compared, largest difference 0.001 ps against
+      2.0 ps; 2 path delays that ignore clock latency left out in both
+    handoff_views: PASS, 20 of 20 parts pass, 185 s
+
+Each of the five fault runs failed as it should (a LEF pin moved 0.5 um, a
+setup arc 10 ps late, an input delay 20 ps late, an unknown cell, a missing
+GDS). make handoff wrote 28 files. The shift SDC's 2.26 ps offset of
+handoff-13 came from the session: in openroad the block SDC's mean clock
+arrival leaves out the SRAMs and the lanes, and in sta it counts them.

@@ -138,6 +138,12 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The lane's exponentials are still nine side by side. A four-wide trial
   (lane-widths-2, 54,708 cells at W = 8) was set aside by its review, whose
   alternative (eight key units sharing the rescale) is not built.
+- The hand-off read-back check (handoff-14) passes 20 of 20 parts on
+  top-route-14's views; the SDC offset of handoff-13 came from writing the
+  standalone SDCs in openroad, whose mean clock arrival leaves out the
+  SRAMs and lanes, and they are now written in sta.
+- The GDS carries the date of its writing, so streaming a level again from
+  the same database makes the top's `levels` check ask for a new lane run.
 - `make signoff` has not run from a clean checkout on the latest sources,
   and release 1.0 is not made.
 - The SRAM macros have only a typical timing view, so every figure that

@@ -65,6 +65,7 @@ test, stated in its commit message.
 | Top aspect ratio | at most 1.3 | 1.12 (476.7 x 426.9 um die) | af97d58 | top-route-3 |
 | SLVT share | at most 28% | 0% at both levels | d31e15f | checks-14 |
 | Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | d31e15f | checks-14 |
+| Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps | 073f886 | handoff-14 |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -138,10 +139,6 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The lane's exponentials are still nine side by side. A four-wide trial
   (lane-widths-2, 54,708 cells at W = 8) was set aside by its review, whose
   alternative (eight key units sharing the rescale) is not built.
-- The hand-off read-back check (handoff-14) passes 20 of 20 parts on
-  top-route-14's views; the SDC offset of handoff-13 came from writing the
-  standalone SDCs in openroad, whose mean clock arrival leaves out the
-  SRAMs and lanes, and they are now written in sta.
 - The GDS carries the date of its writing, so streaming a level again from
   the same database makes the top's `levels` check ask for a new lane run.
 - `make signoff` has not run from a clean checkout on the latest sources,

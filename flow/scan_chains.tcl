@@ -128,7 +128,7 @@ proc strip_scan_out_buffers {driver port} {
     }
     set inst [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
     if {[llength [$net getBTerms]] || $inst eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [llength $stale] >= 100} {
-      utl::error FLW 2 "scan_out\[$port\]: net [$net getName] does not lead to the port through buffers."
+      utl::error FLW 2 "scan_out\[$port\]: net [$net getName] does not reach the port through buffers."
     }
     lappend stale $inst
     set net [[$inst findITerm Y] getNet]

@@ -209,6 +209,24 @@ the extracted wires.
      - n/a
      - clean
      - FAIL, 24 pass; slack, clocks, electrical, goals fail
+   * - eco-trial-1
+     - attn_top
+     - top-route-13's detailed route repaired again with wider margins, then 8_3_fix with the tool's repair only
+     - +11.2 (flow)
+     - 0 (flow)
+     - +4.2 (flow, FF)
+     - n/a
+     - clean
+     - 31 slew pins after 8_2_eco, 16 after 8_3_fix (flow)
+   * - eco-trial-2
+     - attn_top
+     - 8_3_fix on eco-trial-1's second stage with a buffer halfway on each slow net
+     - +12.8 (flow)
+     - 0 (flow)
+     - +5.6 (flow, FF)
+     - n/a
+     - clean
+     - 2 slew pins (flow), one at 586 ps
    * - top-route-14
      - attn_top
      - chains restitched without placement's buffers, leaf delay groups, routed balancing, final from 8_2_eco
@@ -578,6 +596,8 @@ congestion iteration) and ``top_route3_groute.png`` (top-route-3 after
 global routing) and ``top_route10.png`` (top-route-10, final) and ``top_route.png``
 (top-route-14, final; top-route-13 until the commit that records
 signoff-top-8, top-route-11 until the commit that records checks-13),
+``eco_trial1.png`` and ``eco_trial2.png`` (the final databases of
+eco-trial-1 after its first last-stage run and of eco-trial-2),
 ``top_route13_cells.png`` and ``top_route14_cells.png`` (a window of the
 spine of top-route-13 and top-route-14, 100 to 220 um by 160 to 260 um,
 drawn without wires so that the cells show) and

@@ -286,21 +286,41 @@ signoff/attn_top.bumps.toml: $(TOP)/4_pdn.odb flow/bumps.tcl
 
 # Sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Use make -k to run every step past a failure.
+# Each level's run keeps its exit status in a file, so that under make -k a
+# failing level still lets the next run and the own checks read its files.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run -j $(THREADS) $(SIGNOFF_FLAGS)
+
 signoff: signoff-lane signoff-top own-checks
 
-signoff-lane: $(LANE)/final.gds $(LANE_LIBS)
-	signoff run signoff/attn_lane.toml
+signoff-lane-run: $(LANE)/final.gds $(LANE_LIBS)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) signoff/attn_lane.toml; echo $$? > $(BUILD)/signoff_lane.status
 
-signoff-top: $(TOP)/final.gds signoff/attn_top.bumps.toml signoff-lane
-	signoff run signoff/attn_top.toml
+signoff-lane: signoff-lane-run
+	@exit $$(cat $(BUILD)/signoff_lane.status)
 
-own-checks: signoff-top
-	THREADS=$(THREADS) checks/run_all.sh
-	THREADS=$(THREADS) checks/run_all.sh --must-fail
-	tests/scan_shift.sh --lane $(LANE)/final.v --top $(TOP)/final.v --jobs $(THREADS) --out $(BUILD)/scan_shift
-	! tests/scan_shift.sh --level lane --lane $(LANE)/final.v --fault scan-enable --out $(BUILD)/scan_shift_fault
-	tests/reset_x.sh --level both --lane $(LANE)/final.v --top $(TOP)/final.v --out $(BUILD)/reset_x
-	! tests/reset_x.sh --level gate --lane $(LANE)/final.v --top $(TOP)/final.v --fault skip-reset --out $(BUILD)/reset_x_fault
+signoff-top-run: $(TOP)/final.gds signoff/attn_top.bumps.toml signoff-lane-run
+	$(SIGNOFF) signoff/attn_top.toml; echo $$? > $(BUILD)/signoff_top.status
+
+signoff-top: signoff-top-run
+	@exit $$(cat $(BUILD)/signoff_top.status)
+
+own-checks: own-report-checks own-scan-shift own-reset-x
+
+# Each fault run below must fail, and runs whatever the normal run gave
+own-report-checks: signoff-top-run
+	THREADS=$(THREADS) checks/run_all.sh; normal=$$?; \
+	THREADS=$(THREADS) checks/run_all.sh --must-fail && exit $$normal
+
+own-scan-shift: signoff-top-run
+	tests/scan_shift.sh --lane $(LANE)/final.v --top $(TOP)/final.v --jobs $(THREADS) --out $(BUILD)/scan_shift; normal=$$?; \
+	! tests/scan_shift.sh --level lane --lane $(LANE)/final.v --fault scan-enable --out $(BUILD)/scan_shift_fault && exit $$normal
+
+own-reset-x: signoff-top-run
+	tests/reset_x.sh --level both --lane $(LANE)/final.v --top $(TOP)/final.v --out $(BUILD)/reset_x; normal=$$?; \
+	! tests/reset_x.sh --level gate --lane $(LANE)/final.v --top $(TOP)/final.v --fault skip-reset --out $(BUILD)/reset_x_fault && exit $$normal
 
 # Floorplan and scan targets on the placed levels
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -327,5 +347,6 @@ clean-top:
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci signoff signoff-lane signoff-top own-checks FORCE
+.PHONY: ci signoff signoff-lane signoff-lane-run signoff-top signoff-top-run own-checks \
+  own-report-checks own-scan-shift own-reset-x FORCE
 include flow/handoff.mk

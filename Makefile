@@ -27,7 +27,7 @@ CORNERS ?= SS FF
 # Routed database of each level that the final stage takes: the detailed
 # route, or the last repair on it
 LANE_ROUTED ?= 8_droute
-TOP_ROUTED ?= 8_2_eco
+TOP_ROUTED ?= 8_3_fix
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM := offscreen

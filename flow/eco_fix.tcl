@@ -27,6 +27,34 @@ foreach name $corners {
 set block [ord::get_db_block]
 source flow/route_retry.tcl
 
+# List the signal nets of two or more pins that have no route guide, or
+# no wire
+proc unguided_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Note each net's pins and each cell's master
 set signatures [dict create]
 foreach net [$block getNets] {
@@ -167,8 +195,45 @@ foreach net [$block getNets] {
 }
 puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
 
-# Route the changed nets, globally and then in detail
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+
+# Move the pins of each net left without guides to a net made in a second
+# incremental round. The incremental router passed over 10 of the 133
+# changed nets of top-route-14 (nets that the repair had made before the
+# first round), and the detailed router then left them with no wire at
+# all, which only sign-off's LVS found. A net made during the round gets
+# its guides.
+set unguided [unguided_nets $block]
+if {[llength $unguided]} {
+  global_route -start_incremental
+  foreach name $unguided {
+    set net [$block findNet $name]
+    set fresh [odb::dbNet_create $block ${name}_guided]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental
+}
+puts "eco_fix: [llength $unguided] nets without guides made again"
+set unguided [unguided_nets $block]
+if {[llength $unguided]} {
+  utl::error FLW 32 "eco_fix: [llength $unguided] nets without guides: [lrange $unguided 0 9]"
+}
+
+# Route in detail, and stop on any net left without a wire
 route_with_retry $reports/${output}_drc.rpt $build/logs/$output.log
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+  utl::error FLW 33 "eco_fix: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
 
 write_db $build/$output.odb

@@ -263,6 +263,24 @@ the extracted wires.
      - n/a
      - n/a
      - clocks PASS, 16 of 16
+   * - fix-trial-1
+     - attn_top
+     - 8_3_fix again on top-route-14's 8_2_eco, the nets left without guides made again (commit 8e9b845)
+     - -3.6 (flow)
+     - -4.6 (flow)
+     - +5.6 (flow, FF)
+     - n/a
+     - clean
+     - 14 slew pins (flow), 0 nets without wire
+   * - signoff-fix-1
+     - attn_top
+     - ``--only slack,electrical,clocks,parasitics,routing,lvs`` on fix-trial-1
+     - +3.4
+     - 0
+     - +5.6 (FF)
+     - n/a
+     - lvs clean, 0 opens
+     - slack passes every item (fails on its stale row), clocks pass, 14 slew pins
    * - handoff-14
      - both
      - make handoff and make check-handoff on top-route-14

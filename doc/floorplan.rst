@@ -545,8 +545,9 @@ Closing the routed top
 ----------------------
 
 The top is repaired on its extracted wires after detailed routing, since
-each routing takes a few nets the long way round. Two stages run, each from
-the database and extraction of the one before.
+each routing takes a few nets the long way round. Three stages run, each
+from the database and extraction of the one before, and the final stage
+takes the last.
 
 ============  =====================  ==========================================
 Stage         Script                 What it does
@@ -559,17 +560,18 @@ Stage         Script                 What it does
                                      extraction leaves over the slew limit,
                                      slew, setup and hold repair by the
                                      tool, then only the changed nets routed
-                                     (not in the default flow, see below)
 ============  =====================  ==========================================
 
-The final stage takes 8_2_eco unless you set ``TOP_ROUTED=8_3_fix``. On
-top-route-14 the last stage met setup within 3.6 ps and left 14 slew pins
-in the flow's extraction, against -46.3 ps and 58 pins from 8_2_eco, but
-sign-off's ``lvs`` found 10 of its new nets open: the lanes' input pins
-and the buffers that the stage put in were not joined by the detailed
-route, which reported no violation (signoff-top-8, stopped after
-``lvs``). Until the stage routes its new nets completely it stays out of
-the default flow.
+``TOP_ROUTED=8_2_eco`` makes the final stage take the second stage instead.
+The last stage routes only the changed nets, in the global router's
+incremental mode. That router passes over some nets that the repair made
+before its round (10 of 133 on top-route-14), and the detailed router then
+leaves them with no wire and reports no violation. The stage therefore
+moves the pins of each net without guides to a net made in a second round,
+and stops if any net is still without guides, or without a wire after the
+detailed route. On top-route-14 (fix-trial-1, signoff-fix-1) sign-off's
+``lvs`` then passed, with +3.4 ps setup and +5.6 ps hold, against
+-46.3 ps and -4.0 ps from 8_2_eco.
 
 The first two stages repair slew to 60% of the limit, setup with a 20 ps margin and
 hold with a 15 ps margin, since the new routing moves every data net. With
@@ -587,6 +589,13 @@ setup and hold, legalizes only the new and resized cells, and routes only
 the nets whose pins changed or moved, through the global router's
 incremental mode. The other nets keep the wires that the extraction
 measured.
+
+A strong driver does not mend a net whose wire itself is slow. On
+fix-trial-1 the worst of the 14 pins left sits on a net that a BUFx12f
+already drove: its wire reads 67.6 fF from the driver at (248, 205) um to
+four loads 25 to 75 um east of it, and the far loads see 690 ps where the
+driver's own output edge is 26 ps. Such a net needs a repeater along its
+route or a route on a thicker layer, which no stage gives yet.
 
 Kept clock wires still move with the data around them. After the first
 repair stage routed the data again, the lanes' clock pins came 13 to 19 ps

@@ -187,7 +187,7 @@ $(LANE)/final.odb: $(LANE)/$(LANE_ROUTED).odb flow/final.tcl flow/tree_constrain
 	$(call stage,$(LANE),9_final,ROUTED=$(LANE_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)
 	@cat $(LANE)/reports/final_summary.txt
 
-$(LANE)/final.gds: $(LANE)/final.odb flow/gds.sh
+$(LANE)/final.gds: $(LANE)/final.odb flow/gds.sh flow/gds_dates.py
 	$(call stage,$(LANE),10_gds,bash flow/gds.sh attn_lane $(LANE))
 
 # Lane timing views, one corner a session, from the final lane or, for an
@@ -277,7 +277,7 @@ $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 
-$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/gds.sh
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/gds.sh flow/gds_dates.py
 	$(call stage,$(TOP),10_gds,bash flow/gds.sh attn_top $(TOP) $(LANE))
 
 # Bump sites for the top's drop analysis, from its grid

@@ -37,3 +37,6 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# Clear the write dates, so that the same database always gives the same GDS
+klayout -zz -rd gds_file="$build/final.gds" -r flow/gds_dates.py

@@ -314,8 +314,11 @@ own-report-checks: signoff-top-run
 	THREADS=$(THREADS) checks/run_all.sh; normal=$$?; \
 	THREADS=$(THREADS) checks/run_all.sh --must-fail && exit $$normal
 
+# The scan shift bench takes at most four jobs
+SCAN_JOBS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
 own-scan-shift: signoff-top-run
-	tests/scan_shift.sh --lane $(LANE)/final.v --top $(TOP)/final.v --jobs $(THREADS) --out $(BUILD)/scan_shift; normal=$$?; \
+	tests/scan_shift.sh --lane $(LANE)/final.v --top $(TOP)/final.v --jobs $(SCAN_JOBS) --out $(BUILD)/scan_shift; normal=$$?; \
 	! tests/scan_shift.sh --level lane --lane $(LANE)/final.v --fault scan-enable --out $(BUILD)/scan_shift_fault && exit $$normal
 
 own-reset-x: signoff-top-run

@@ -135,9 +135,8 @@ lanes' registers, so that every register of the block, the port registers
 too, is clocked close to the lanes' registers ("Floorplan, clocking and
 power", Clocks and resets).
 
-The table gives the insertion delay of the final databases of top-route-13
-with the lane of lane-route-2, whose top is balanced to the lanes' late
-register window.
+The table gives the insertion delay of the final databases of release 1.0
+(run release-1), whose top is balanced to the lanes' late register window.
 
 .. list-table::
    :header-rows: 1
@@ -148,23 +147,23 @@ register window.
      - FF
      - Run
    * - mean of the top's registers, where the port budgets count from
-     - 526.0 ps
-     - 341.4 ps
-     - signoff-top-9
+     - 519.9 ps
+     - 335.6 ps
+     - release-1
    * - every flop and SRAM clock pin of both levels
-     - 541.3 to 625.4 ps
-     - 340.9 to 420.1 ps
-     - checks-14
+     - 534.4 to 634.3 ps
+     - 337.6 to 428.2 ps
+     - release-1
    * - lane alone, from its own clock pin, late with derates
      - 210.3 to 254.3 ps
      - n/a
-     - lane-route-2
+     - release-1
 
-The port registers sit within 47.8 ps of their mean at SS, and the mean
-``cfg_clk`` arrival is 107.3 ps at SS and 65.9 ps at FF (signoff-top-9).
-At SS the lanes' registers reach 625.4 ps, 30 ps past the specification's
+The port registers sit within 20.5 ps of their mean at SS, and the mean
+``cfg_clk`` arrival is 109.4 ps at SS and 67.4 ps at FF (release-1).
+At SS the lanes' registers reach 634.3 ps, 39 ps past the specification's
 595 ps, so a neighbouring engine that assumes the cap sees this block's
-latest flops up to 30 ps later.
+latest flops up to 39 ps later.
 
 Drive ``clk`` as one sink of your tree, from a buffer at least as strong as
 the BUFx4_ASAP7_75t_R that the constraints assume, with a transition within
@@ -179,8 +178,8 @@ every flop and SRAM clock pin of the block, with 100 ps of skew, both
 measured across the two levels. For a neighbouring engine this is how much
 earlier than its own registers your tree may have to reach the block's
 ``clk`` pin, since the block's port registers switch up to that long after
-the pin. Plan with the final run's figure rather than the cap: the block
-reaches 602.6 ps at SS (checks-13), 7.6 ps over it.
+the pin. Plan with the release's figure rather than the cap: the block
+reaches 634.3 ps at SS (release-1), 39.3 ps over it.
 
 Power
 -----
@@ -203,26 +202,23 @@ sources.
      - Value
      - Run
    * - power on the workload at TT
-     - 305.9 mW, each lane 23.55 mW
-     - signoff-top-7
+     - 308.1 mW, each lane 23.55 mW
+     - release-1
    * - current per rail at 0.7 V
-     - about 437 mA, 3.6 mA per bump
-     - derived from signoff-top-7
+     - about 440 mA, 3.7 mA per bump
+     - derived from release-1
    * - static drop on VDD
-     - 2.15% (15.1 mV), limit 2.5%
-     - signoff-top-7
+     - 2.17% (15.2 mV), limit 2.5%
+     - release-1
    * - static drop on VSS
-     - 1.68% (11.7 mV), limit 2.5%
-     - signoff-top-7
+     - 1.71% (12.0 mV), limit 2.5%
+     - release-1
    * - static drop inside a lane
      - 0.40% on VDD, 0.41% on VSS, limit 0.5%
-     - signoff-lane-5
+     - release-1
 
-These figures come from the layout of top-route-13. On top-route-14,
-signoff-top-9 read 119.6 mW and 2.07% on VDD without the lanes' power,
-since the lane's GDS had been written again after the lane's own run and
-the power check then takes nothing for a lane. Expect the lanes to add
-about the same share as in signoff-top-7.
+These figures come from the layout of release 1.0, with each lane at the
+power of its own run.
 
 The specification allows 3% of static drop per rail, shared as 2.5% at the
 top and 0.5% inside a lane, so your grid up to the bumps has no share of it
@@ -354,9 +350,9 @@ delays that ignore clock latency left out of both. Both netlists,
 the top model and every SDC must read into sta with no unresolved cell and
 no warning. It then shows each part failing once on a bad copy (a pin moved
 by 0.5 um, a setup arc 10 ps late, an input delay 20 ps late, an unknown
-cell, a missing GDS). On the views of top-route-14 (handoff-14) all 20
+cell, a missing GDS). On the views of release 1.0 (release-1) all 20
 parts pass, with a largest difference of 0.001 ps for the models and for
-the standalone SDCs of both modes.
+the standalone SDCs of both modes, and each of the five bad copies fails.
 
 What is not signed off
 ----------------------
@@ -368,26 +364,29 @@ What is not signed off
    * - Item
      - State
    * - lane sign-off
-     - OPEN on one item listed as the tool's, a cycle-0 difference in one random RTL compare (signoff-lane-3, lane-rtl-1)
+     - OPEN on ``equiv`` and ``rtl``, both on the register copies and listed as the tool's (release-1)
    * - top sign-off
-     - OPEN only on ``levels``, which waits for the lane (signoff-top-6)
+     - OPEN on ``slack``, ``electrical``, ``levels`` and the die area goal (release-1)
+   * - top setup at SS
+     - -69.4 ps on 13 endpoints, worst from lane[4]'s ``result_last`` into ``u_result_collect``; hold meets (release-1)
+   * - top data slew
+     - 46 pins over the 320 ps limit at SS, worst 596 ps inside ``u_kv_fill`` (release-1)
    * - flat timing across both levels
-     - mode ``func`` misses setup by 59.5 ps at SS and hold by 13.8 ps at FF on port paths, and ``shift`` passes (checks-11)
+     - mode ``func`` misses setup by 76.2 ps at SS on a lane-to-top port path and meets hold (+0.2 ps at FF); ``shift`` passes (release-1)
    * - flat insertion delay and skew
-     - 354.0 to 686.6 ps at SS with 332.6 ps of skew, against 595 ps and 100 ps (checks-11)
-   * - port skew at SS
-     - 55.4 ps against 55.6 ps, with no margin left (signoff-top-6)
-   * - register fanout
-     - 1,536 registers drive more than 24 loads on the final netlists (checks-11). The flow now duplicates them after global placement, which left none over the limit in duplicate-trial-1
+     - 534.4 to 634.3 ps at SS with 99.9 ps of skew, against 595 ps and 100 ps (release-1)
    * - utilization
-     - 24.2% in the top's own region and 61.6% in the routed lane, against 53% and 58% (checks-11)
+     - 22.3% in the top's own region on the placed top, against 53%; the lane meets its 58% (release-1)
+   * - die area
+     - 205,980 um2 against the 161,300 um2 goal (release-1)
    * - lane stage table
-     - ``qk_reduce`` at 57.0% of the period, under the 60% floor (lane-route-1)
+     - ``softmax_hold`` at 53.4% of the period, under the 60% floor (release-1)
    * - SRAM views
      - typical only, so every figure with an SRAM is an estimate with a 10% derate
 
 The other items of the sign-off pending list (cell counts over the plan)
-do not change the views. The timing models cover mode ``func`` only, and
+do not change the views. Register fanout, scan shift and the four-state
+reset pass on the release's netlists. The timing models cover mode ``func`` only, and
 ``shift`` is given by its SDC. The combinational arcs from ``rst_n`` to the
 handshake outputs are in the top model, but the read-back check does not
 compare them.

@@ -396,3 +396,57 @@ setup arc 10 ps late, an input delay 20 ps late, an unknown cell, a missing
 GDS). make handoff wrote 28 files. The shift SDC's 2.26 ps offset of
 handoff-13 came from the session: in openroad the block SDC's mean clock
 arrival leaves out the SRAMs and the lanes, and in sta it counts them.
+
+release-1: own checks, scan shift, four-state reset and hand-off
+----------------------------------------------------------------
+
+``make -k -j2 signoff THREADS=8`` ran the own checks on the sign-off files
+of release-1 (commit 8e9b845), after both levels' sign-off. The script's
+own lines::
+
+    run_all: utilization FAILED, exit 1 in 17 s (utilization: FAIL (1 over the limit))
+    run_all: channels: PASS in 8 s
+    run_all: slvt_share: PASS in 7 s
+    run_all: register_fanout: PASS in 20 s
+    run_all: register_copies: PASS in 15 s
+    run_all: score_path FAILED, exit 1 in 74 s (score_path: FAIL (1 over the limit))
+    run_all: clock_tree FAILED, exit 1 in 494 s (clock_tree: FAIL (1 over the limit))
+    run_all: flat_timing FAILED, exit 1 in 1463 s (flat_timing: FAIL (1 over the limit))
+    4 passed, 4 failed
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+utilization                 lane 58.5% placed (62.0% routed), met; top
+                            22.3% placed (25.4% routed) against 53%
+channels                    lane channels 4.59 to 9.77 um, at most 10
+score_path                  softmax_hold at 53.4% (the same lane)
+clock_tree                  SS 534.4 to 634.3 ps, 99.9 ps skew; FF 337.6
+                            to 428.2 ps, 90.6 ps; skew met at both
+                            corners, the 595 ps cap missed at SS
+flat_timing                 func SS setup -76.2 ps (TNS -1096.5 ps),
+                            lane[4]'s result/result_last into
+                            u_result_collect/lane_result_ready[1];
+                            func FF hold +0.2 ps; TT and shift meet
+==========================  ==========================================
+
+The latest sink at SS is in lane[2] (``control/next_query[28]``) and the
+earliest in the top's ``u_key_feeder``. ``doc/score_path_stages.rst`` and
+``doc/register_fanout.rst`` are written from these logs by
+``checks/write_tables.py``.
+
+``tests/scan_shift.sh`` stopped in ``make signoff`` on its own argument
+check, since the Makefile passed ``--jobs 8`` (fixed in commit 5a93781), so
+it was run again by hand on the same files with ``--jobs 4``: 7 of 7 lane
+chains and 64 of 64 top chains shift (10,134 and 86,957 scan flops, 4 top
+flops unscanned, the two reset synchronizers' stages), in 209 s. Its fault
+run (scan enable held low) failed as it should. ``tests/reset_x.sh --level
+both`` passed at RTL and at gate level (160 s), and its fault run (reset
+skipped) failed as it should.
+
+``make handoff THREADS=4`` wrote 28 files from the final databases and
+sign-off files of release-1, and ``make check-handoff THREADS=4`` passed
+20 of 20 parts in 239 s, with a largest difference of 0.001 ps for the
+Liberty models and the standalone SDCs. Each of the five fault runs failed
+as it should (a LEF pin moved, a setup arc 10 ps late, an input delay 20 ps
+late, an unknown cell, a missing GDS).

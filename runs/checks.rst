@@ -435,6 +435,10 @@ earliest in the top's ``u_key_feeder``. ``doc/score_path_stages.rst`` and
 ``doc/register_fanout.rst`` are written from these logs by
 ``checks/write_tables.py``.
 
+The must-fail pass (``checks/run_all.sh --must-fail``, each check with an
+impossible limit) ended ``8 passed, 0 failed``: every check failed as it
+should, flat_timing last in 1568 s.
+
 ``tests/scan_shift.sh`` stopped in ``make signoff`` on its own argument
 check, since the Makefile passed ``--jobs 8`` (fixed in commit 5a93781), so
 it was run again by hand on the same files with ``--jobs 4``: 7 of 7 lane

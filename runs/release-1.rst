@@ -26,7 +26,9 @@ them up to date, and their content is what a run of 8e9b845 gives. The
 lane's sign-off ran again after the restart. The top's detailed routing
 started again from global routing. Every figure below is from 8e9b845.
 
-``make -k`` went on past the own checks that fail. The hand-off ran in a
+``make -k`` went on past the own checks that fail, and the make ended with
+exit 2 at 03:53 UTC, from the own report checks that fail and the scan
+shift target's argument stop; both levels' sign-off exited 0 (OPEN). The hand-off ran in a
 make of its own once the top's sign-off had ended, beside the own checks.
 The normal scan shift run of ``make signoff`` stopped on its argument check
 (jobs must be 1 to 4, and the Makefile passed 8; fixed in commit 5a93781),

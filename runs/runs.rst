@@ -649,6 +649,8 @@ final, 600 pixels wide, for the README) and ``top_route_release1_cells.png``
 (release-1, the same spine window as below),
 ``eco_trial1.png`` and ``eco_trial2.png`` (the final databases of
 eco-trial-1 after its first last-stage run and of eco-trial-2),
+``fix_trial1.png`` (the final database of fix-trial-1, which signoff-fix-1
+judged),
 ``top_route13_cells.png`` and ``top_route14_cells.png`` (a window of the
 spine of top-route-13 and top-route-14, 100 to 220 um by 160 to 260 um,
 drawn without wires so that the cells show) and

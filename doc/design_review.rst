@@ -19,8 +19,14 @@ formal equivalence attempt of the collector did not finish, so there is no
 formal result. It suggested five assertions on the invariants that the
 change relies on (the readies one-hot and matching the grant, result_end
 equal to the granted lane's last flag on a taken beat, ready and the skid
-bank never full together, the output held while stalled). The bench does
-not have them yet.
+bank never full together, the output held while stalled). The bench now
+checks all five at every rising edge of ``clk`` after reset, on the collector
+and on each of the three skid buffers, from assertions bound into it beside
+the black-box checks (see "Design assertions" in "Top-level testbench").
+With them the bench passes 9 of 9 runs at each of W = 4, 8 and 16, and the
+stall run alone at W = 4 and 16. A fault run forces one design signal for
+one cycle against each assertion in turn, and each of the five stops its
+run at W = 8 and at W = 16, while the same build without a fault passes.
 Where a test has not been run yet, the table says so.
 
 .. list-table::
@@ -392,4 +398,5 @@ Where a test has not been run yet, the table says so.
      - The last bit is ``result_end``, which equals the granted lane's flag
        whenever a beat is taken and is read only then.
      - bench at W = 4, 8 and 16 (bench-2), and signoff-top-11, which
-       meets setup (+8.5 ps at SS) on every path of the top
+       meets setup (+8.5 ps at SS) on every path of the top. The bench's
+       assertion ``collect_end_last`` checks the flag on every taken beat.

@@ -2,9 +2,10 @@
 # Top-level testbench runs
 #
 # Usage: tests/run_bench.sh [W] [run ...]
-# Builds tb/attn_top_tb.sv with Verilator at lane width W (4, 8 or 16,
+# Builds tb/attn_top_tb.sv with the design assertions of
+# tb/design_assertions.sv with Verilator at lane width W (4, 8 or 16,
 # default 8) and runs each plusargs entry, or only the named runs
-# (for example "test=r5").
+# (for example "test=r5" or "r5"). A name that matches no run fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,16 +26,26 @@ runs=(
   "+test=corner"
 )
 
-# Pick the named runs
+# Pick the named runs, by label or by test name alone
 if [ "$#" -gt 0 ]; then
   selected=()
   for name in "$@"; do
+    found=0
     for run in "${runs[@]}"; do
       label="$(echo "$run" | sed 's/^+//; s/ +/,/g')"
-      if [ "$label" = "$name" ]; then
+      test_name="$(echo "$label" | sed 's/^test=//; s/,.*//')"
+      if [ "$label" = "$name" ] || [ "$test_name" = "$name" ]; then
         selected+=("$run")
+        found=1
       fi
     done
+
+    # Fail on a name that matches no run, rather than run nothing
+    if [ "$found" -eq 0 ]; then
+      echo "run_bench: no run named $name"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
   done
   runs=("${selected[@]}")
 fi
@@ -42,10 +53,10 @@ fi
 # Build the bench
 mkdir -p "$build"
 echo "run_bench: building at W = $width in $build"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Irtl \
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Irtl \
     +define+ATTN_LANE_WIDTH="$width" --top-module attn_top_tb \
     -Mdir "$build" -o attn_top_tb \
-    rtl/*.v tb/models/*.v tb/attn_top_tb.sv > "$build/build.log" 2>&1; then
+    rtl/*.v tb/models/*.v tb/attn_top_tb.sv tb/design_assertions.sv > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "run_bench: build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"

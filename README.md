@@ -92,7 +92,8 @@ with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants of both levels through `signoff`, the lane flow through global placement, the floorplan check and `signoff run --early` on both levels |
-| `tests/run_bench.sh W` | the top-level bench at lane width W (4, 8 or 16) |
+| `tests/run_bench.sh W` | the top-level bench at lane width W (4, 8 or 16), with the design assertions |
+| `tests/assertions_fault.sh` | one fault run per design assertion, each of which must stop the bench |
 | `make place-lane` | lane synthesis, scan, floorplan, grid and placement |
 | `make place-top` | the same for the top, after the lane's views |
 | `make final-lane views-lane` | lane clock tree, routing, fill, GDS and its timing views, one corner a session |

@@ -69,6 +69,10 @@ group_lane_function() {
   # Cases must equal their generator's output
   step cases_current bash -c "rm -rf $OUT/cases && python3 tests/gen_cases.py --out $OUT/cases && diff -r -q $OUT/cases tests/cases"
 
+  # Bench with the design assertions, and one fault run for each
+  step bench_assertions env BENCH_BUILD=$OUT/bench_assertions tests/run_bench.sh 8 stall
+  step assertions_fault tests/assertions_fault.sh --out "$OUT/assertions_fault"
+
   # Lane: lock, design, bench and mutants
   signoff_step signoff_lane_function signoff/attn_lane.toml --only lock,design,bench,mutants --out "$OUT/signoff_lane_function"
 }

@@ -256,20 +256,22 @@ $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
 # Top repair on the routed database, routing only the changed nets: the
-# tool's repair with a repeater on each slow net, on the detailed route,
-# then one more round on the first round's extraction for what remains.
+# top's clock balanced to the lanes' registers on the extracted clock and
+# the tool's repair with a repeater on each slow net, on the detailed
+# route, then one more round of both on the first round's extraction for
+# what remains.
 # The earlier stages of flow/eco.tcl routed every data net again, and the
 # new routes undid much of the repair. On top-route-20's detailed route
 # (-34.5 ps, 29 pins over the slew limit), 8_1_eco gave -30.5 ps and 56
 # pins, and one round of this stage gave -2.0 ps and 1 pin (fix-trial-4).
-$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef flow/eco_fix.tcl flow/net_split.tcl flow/route_retry.tcl
-	$(call stage,$(TOP),8_1_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_fix $(OPENROAD) flow/eco_fix.tcl)
+$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+	$(call stage,$(TOP),8_1_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_fix ECO_BALANCE_CLOCK=1 $(OPENROAD) flow/eco_fix.tcl)
 
 $(TOP)/8_1_fix.spef: $(TOP)/8_1_fix.odb flow/extract.tcl
 	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_fix $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef flow/eco_fix.tcl flow/net_split.tcl flow/route_retry.tcl
-	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 $(OPENROAD) flow/eco_fix.tcl)
+$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 ECO_BALANCE_CLOCK=1 $(OPENROAD) flow/eco_fix.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

@@ -68,6 +68,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Balance the top's flops and SRAMs to the lanes' registers on the routed
+# clock (ECO_BALANCE_CLOCK). Routed, the top's sinks spread from 487.1 to
+# 581.6 ps at SS against 521.4 to 565.4 ps estimated after the tree, with
+# the lanes' registers at 550.5 to 614.8 ps (top-route-23), so the top's
+# early sinks get a delay buffer. The changed clock nets are routed again
+# with the changed data nets below. Both rounds balance: routed, the first
+# round's 660 delay buffers left 67 sinks at 523 to 530 ps, and the second
+# round lifted them with 156 more (fix-trial-5 and fix-trial-6).
+if {[info exists ::env(ECO_BALANCE_CLOCK)] && $::env(ECO_BALANCE_CLOCK)} {
+  source flow/clock_balance.tcl
+  set routed_skew_goal 80
+  set routed_clock_rounds 3
+  set clock_changes [balance_routed_clock $build/$input.spef]
+  puts "eco_fix: [llength $clock_changes] clock delay buffers added or removed"
+}
+
 # Keep the registers' masters, which stay in place for their clock wires
 set register_masters {}
 foreach library [[ord::get_db] getLibs] {

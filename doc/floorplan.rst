@@ -572,12 +572,14 @@ the final stage takes the second.
 ============  =====================  ==========================================
 Stage         Script                 What it does
 ============  =====================  ==========================================
-8_1_fix       ``eco_fix.tcl``        on the detailed route: a BUFx12f driving
-                                     each net that the extraction leaves over
-                                     the slew limit and a BUFx12f repeater
-                                     halfway to its slow loads, slew, setup
-                                     and hold repair by the tool, then only
-                                     the changed nets routed
+8_1_fix       ``eco_fix.tcl``        on the detailed route: the top's clock
+                                     balanced to the lanes' registers, a
+                                     BUFx12f driving each net that the
+                                     extraction leaves over the slew limit
+                                     and a BUFx12f repeater halfway to its
+                                     slow loads, slew, setup and hold repair
+                                     by the tool, then only the changed nets
+                                     routed
 8_2_fix       ``eco_fix.tcl``        the same on the first round's database
                                      and extraction, for what remains,
                                      keeping every buffer
@@ -628,10 +630,28 @@ with its loads at up to 474 ps, against 17 fF and one load before. The
 first round may remove buffers, since the second round repairs on its
 extraction.
 
-The rounds do not balance the clock again. The stages of ``eco.tcl`` did,
-on the extracted clock (``flow/clock_balance.tcl``), and took the flat
-skew of top-route-14 from 117.5 ps at detailed route to 84.1 ps. The flat
-clock of the two rounds is measured by ``checks/clock_tree.tcl`` at
+Each round first balances the top's clock on the extracted wires
+(``flow/clock_balance.tcl``). The tree stage balances the top's flops and
+SRAMs to the lanes' registers on placement estimates, and the routed clock
+differs from them sink by sink. On top-route-23 the top's sinks came at
+487.1 to 581.6 ps at SS after detailed routing, against 521.4 to 565.4 ps
+estimated after the tree, while the lanes' registers came at 550.5 to
+614.8 ps. A group of sinks that arrives more than 80 ps before the lanes'
+last register gets a BUFx4 delay buffer, up to three buffers a group, and
+the changed clock nets are routed with the changed data nets.
+
+===============  ======================  ======================  ===============
+Round            Top sinks before, ps    Top sinks after, ps     Delay buffers
+===============  ======================  ======================  ===============
+8_1_fix          487.1 to 581.6          534.8 to 592.4          660
+8_2_fix          523.4 to 581.4          538.1 to 615.6          156
+===============  ======================  ======================  ===============
+
+The figures are the stage's own, from the top's extraction with the lanes'
+views, on top-route-23's detailed route (fix-trial-5 and fix-trial-6). The
+first round's after figure is an estimate before its routing, and routed,
+its sinks came at 523.4 to 581.4 ps, which is why the second round
+balances too. ``checks/clock_tree.tcl`` measures the flat clock at
 sign-off.
 
 A strong driver does not mend a net whose wire itself is slow. On

@@ -282,7 +282,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # BUFx3 with loads at 474 ps, against 17 fF and one load before.
 set removal [expr {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 {*}$removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# The last round repairs hold with 10 ps of margin, and only where setup
+# stays met. Its own clock delay buffers are routed after the repair, and
+# no later round measures them: with 5 ps, fix-trial-7 ended at -0.7 ps
+# hold at FF on a flop behind a new delay buffer, and at +3.8 ps setup.
+if {$removal eq ""} {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+} else {
+  repair_timing -hold -hold_margin 10
+}
 foreach name $strong_drivers {
   unset_dont_touch [get_cells $name]
 }

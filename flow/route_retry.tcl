@@ -1,11 +1,12 @@
-# Detailed routing of a repaired level, with two retries
+# Detailed routing of a repaired level, with retries
 #
 # The repair stages route a database whose other nets keep their wires.
 # Two things stop such a run: a pin without an access point (DRT-1231),
 # where old wires of untouched nets block the pin, and a few shorts that
 # the router's later iterations leave where new cells sit among old wires.
-# For the first, the wires on that pin's cell are removed; for the second,
-# the wires of every net named at a marker. Each case routes again.
+# For the first, every wire is removed and the level is routed from its
+# guides. For the second, the wires of every net named at a marker are
+# removed. Each case routes again.
 
 # A net's pins with their cells' masters and places
 proc net_signature {net} {
@@ -66,28 +67,30 @@ proc marker_nets {report} {
   return [list $markers $nets]
 }
 
-# Route, then mend what stopped or remained, at most six rounds
+# Remove the wires of every signal and clock net, keeping their guides
+proc remove_all_wires {block} {
+  set removed 0
+  foreach net [$block getNets] {
+    incr removed [remove_net_wire $net]
+  }
+  return $removed
+}
+
+# Route, then mend what stopped or remained, at most eight rounds. The
+# first round that stops at a pin without an access point removes every
+# wire, and the next routes the whole level from its guides. Removing only
+# the wires on the stopped pin's cell, clean-1's first repair round stopped
+# at a new pin in each of its first three rounds, eight minutes each.
 proc route_with_retry {drc_report log_file {iterations 64}} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1} message]} {
       set pin [inaccessible_pin $log_file]
       if {$pin eq ""} {
         error "route_retry: detailed routing failed: $message"
       }
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "route_retry: no cell for pin $pin"
-      }
-      set removed 0
-      foreach iterm [$inst getITerms] {
-        incr removed [remove_net_wire [$iterm getNet]]
-      }
-      puts "route_retry: round $round stopped at $pin, wires removed from $removed nets on its cell"
+      set removed [remove_all_wires $block]
+      puts "route_retry: round $round stopped at $pin, wires removed from all $removed nets"
       continue
     }
 
@@ -109,5 +112,5 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
     }
     puts "route_retry: round $round left $markers violations, wires removed from $removed nets"
   }
-  error "route_retry: violations remain after six rounds, see $drc_report"
+  error "route_retry: violations remain after eight rounds, see $drc_report"
 }

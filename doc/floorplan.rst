@@ -665,10 +665,13 @@ repeaters' inputs, whose half of the route still detours.
 
 Both rounds route through ``flow/route_retry.tcl``.
 Where the router finds a pin without an access point (DRT-1231), old wires
-block it, and the script removes the wires on that pin's cell and routes
-again. Where violations remain after the last iteration, it removes the
-wires of the nets at the markers and routes again, up to six rounds in
-all. You find each stage's log in ``build/attn_top/logs/`` and its reports
+block it, and the script removes every wire and routes the whole top again
+from its guides. An earlier version removed only the wires on that pin's
+cell. In clean-1 that stopped at a new pin in each of three rounds, eight
+minutes into each route, and the next two rounds left the same 1,797
+markers. Where violations remain after the last iteration, the script
+removes the wires of the nets at the markers and routes again, up to eight
+rounds in all. You find each stage's log in ``build/attn_top/logs/`` and its reports
 in ``build/attn_top/reports/``. Earlier runs used up to twelve repair and
 mending stages, with clock nets split by hand. Runs top-route-10 and
 top-route-11 in ``runs/top-route.rst`` describe them.

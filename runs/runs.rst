@@ -569,6 +569,42 @@ the extracted wires.
      - n/a
      - n/a
      - 19 of 19 steps pass in 1,248 s (20.8 minutes)
+   * - fix-trial-5
+     - attn_top
+     - top-route-23's detailed route, 8_1_fix with the clock balanced on the extracted clock (660 delay buffers), 8_2_fix without, final, 8 threads, in a scratch folder
+     - +5.5 (final)
+     - 0.0
+     - +4.3 (FF)
+     - n/a
+     - 0 (router)
+     - top sinks 487.1 to 581.6 ps at SS before, 523.4 to 581.4 ps after (the stage's own figures with the lanes' views); lanes' registers 553.7 to 618.1 ps; no slew violator
+   * - fix-trial-6
+     - attn_top
+     - 8_2_fix with the clock balanced again, on fix-trial-5's first round, 8 threads; stopped at its last line because the script file was rewritten during the run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 156 delay buffers, 858 cells added; no database written
+   * - fix-trial-7
+     - attn_top
+     - fix-trial-6 again from a frozen copy of the scripts, 4 threads, and final
+     - +3.8 (final)
+     - 0.0
+     - -0.7 (FF)
+     - n/a
+     - 0 (router)
+     - top sinks 533.2 to 581.4 ps at SS; hold missed on a result collector scan input behind a new delay buffer, which led to 10 ps of hold margin in the last round
+   * - clean-1
+     - both
+     - make -k -j2 THREADS=8 signoff on a clean clone with a fresh build folder; cloned at aad22f5 for the lane, pulled to 5226a93 before the top's synthesis and to 23cdf95 before its repair rounds, so that every stage ran once from the sources of 23cdf95; stopped by hand in 8_1_fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane stages byte-identical to lane-route-4; lane sign-off OPEN on equiv and rtl only (signoff-lane-8, 25 passed); 8_1_fix stopped at DRT-1231 in three routing rounds and left 1,797 markers in the next two; top 6_cts and 8_droute differ from top-route-23's; lanes' registers 507.0 to 603.1 ps and top sinks 478.0 to 630.1 ps at 8_droute (the stage's figures)
    * - checks-14
      - both
      - own checks on signoff-top-9 and signoff-lane-6 files, scan-shift-5, reset-x-5

@@ -256,22 +256,33 @@ $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
 # Top repair on the routed database, routing only the changed nets: the
-# top's clock balanced to the lanes' registers on the extracted clock and
-# the tool's repair with a repeater on each slow net, on the detailed
-# route, then one more round of both on the first round's extraction for
-# what remains.
+# tool's repair with a repeater on each slow net, on the detailed route,
+# then one more round on the first round's extraction for what remains.
+# ECO_BALANCE_CLOCK=1 on a round balances the top's clock to the lanes'
+# registers on the extracted clock first. It is off: on clean-2's detailed
+# route the balanced first round left 633 routing markers in the channel
+# between the SRAM tiers that no retry cleared, and that route's late top
+# sinks (630 ps) and early lanes (507 ps) would keep the flat skew over
+# 100 ps, which balancing cannot lower.
 # The earlier stages of flow/eco.tcl routed every data net again, and the
 # new routes undid much of the repair. On top-route-20's detailed route
 # (-34.5 ps, 29 pins over the slew limit), 8_1_eco gave -30.5 ps and 56
 # pins, and one round of this stage gave -2.0 ps and 1 pin (fix-trial-4).
-$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
-	$(call stage,$(TOP),8_1_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_fix ECO_BALANCE_CLOCK=1 $(OPENROAD) flow/eco_fix.tcl)
+ECO_BALANCE_CLOCK ?= 0
+
+# Record the balancing setting, so that switching it repairs again
+$(TOP)/eco_balance.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_BALANCE_CLOCK) | cmp -s - $@ || echo $(ECO_BALANCE_CLOCK) > $@
+
+$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+	$(call stage,$(TOP),8_1_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_fix ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) $(OPENROAD) flow/eco_fix.tcl)
 
 $(TOP)/8_1_fix.spef: $(TOP)/8_1_fix.odb flow/extract.tcl
 	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_fix $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
-	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 ECO_BALANCE_CLOCK=1 $(OPENROAD) flow/eco_fix.tcl)
+$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) $(OPENROAD) flow/eco_fix.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

@@ -69,13 +69,15 @@ foreach inst [$block getInsts] {
 }
 
 # Balance the top's flops and SRAMs to the lanes' registers on the routed
-# clock (ECO_BALANCE_CLOCK). Routed, the top's sinks spread from 487.1 to
-# 581.6 ps at SS against 521.4 to 565.4 ps estimated after the tree, with
-# the lanes' registers at 550.5 to 614.8 ps (top-route-23), so the top's
-# early sinks get a delay buffer. The changed clock nets are routed again
-# with the changed data nets below. Both rounds balance: routed, the first
-# round's 660 delay buffers left 67 sinks at 523 to 530 ps, and the second
-# round lifted them with 156 more (fix-trial-5 and fix-trial-6).
+# clock (ECO_BALANCE_CLOCK=1, off by default). Routed, the top's sinks
+# spread from 487.1 to 581.6 ps at SS against 521.4 to 565.4 ps estimated
+# after the tree, with the lanes' registers at 550.5 to 614.8 ps
+# (top-route-23), so the top's early sinks get a delay buffer. The changed
+# clock nets are routed again with the changed data nets below. On that
+# route, the first round's 660 delay buffers left 67 sinks at 523 to
+# 530 ps, and a second balanced round lifted them with 156 more
+# (fix-trial-5 to 7). On clean-2's route the balanced first round left
+# 633 routing markers that no retry cleared, so the flow leaves it off.
 if {[info exists ::env(ECO_BALANCE_CLOCK)] && $::env(ECO_BALANCE_CLOCK)} {
   source flow/clock_balance.tcl
   set routed_skew_goal 80
@@ -284,9 +286,9 @@ set removal [expr {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFF
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 {*}$removal
 
 # The last round repairs hold with 10 ps of margin, and only where setup
-# stays met. Its own clock delay buffers are routed after the repair, and
-# no later round measures them: with 5 ps, fix-trial-7 ended at -0.7 ps
-# hold at FF on a flop behind a new delay buffer, and at +3.8 ps setup.
+# stays met, since no later round measures its routes. With 5 ps and a
+# balanced clock, fix-trial-7 ended at -0.7 ps hold at FF on a flop behind
+# a new delay buffer, and at +3.8 ps setup.
 if {$removal eq ""} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 } else {

@@ -317,7 +317,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells only, each with a free site on both
+# sides. Abutted to the old cells, they left 492 routing markers on clean-3's
+# first round (shorts on M2 between a new net and an old one at the pins)
+# that neither a reroute of the whole top nor retries cleared.
 set held_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -326,7 +329,9 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }

@@ -317,10 +317,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Legalize the new and resized cells only, each with a free site on both
-# sides. Abutted to the old cells, they left 492 routing markers on clean-3's
-# first round (shorts on M2 between a new net and an old one at the pins)
-# that neither a reroute of the whole top nor retries cleared.
+# Legalize the new and resized cells only
 set held_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -329,9 +326,7 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }

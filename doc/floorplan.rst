@@ -572,7 +572,8 @@ the final stage takes the second.
 ============  =====================  ==========================================
 Stage         Script                 What it does
 ============  =====================  ==========================================
-8_1_fix       ``eco_fix.tcl``        on the detailed route: the top's clock
+8_1_fix       ``eco_fix.tcl``        on the detailed route: with
+                                     ``ECO_BALANCE_CLOCK=1`` the top's clock
                                      balanced to the lanes' registers, a
                                      BUFx12f driving each net that the
                                      extraction leaves over the slew limit
@@ -630,8 +631,10 @@ with its loads at up to 474 ps, against 17 fF and one load before. The
 first round may remove buffers, since the second round repairs on its
 extraction.
 
-Each round first balances the top's clock on the extracted wires
-(``flow/clock_balance.tcl``). The tree stage balances the top's flops and
+With ``ECO_BALANCE_CLOCK=1`` on make's command line, each round first
+balances the top's clock on the extracted wires
+(``flow/clock_balance.tcl``). It is off by default, for the reasons at the
+end of this section. The tree stage balances the top's flops and
 SRAMs to the lanes' registers on placement estimates, and the routed clock
 differs from them sink by sink. On top-route-23 the top's sinks came at
 487.1 to 581.6 ps at SS after detailed routing, against 521.4 to 565.4 ps
@@ -654,6 +657,15 @@ its sinks came at 523.4 to 581.4 ps, which is why the second round
 balances too. ``checks/clock_tree.tcl`` measures the flat clock at
 sign-off.
 
+On clean-1's detailed route the balancing could not have met the flat
+skew. The lanes' clock pins came 52.1 ps apart (296.7 to 348.8 ps at SS),
+since the west half of the lanes' root net ran 31.5 um on M2 in the
+channel between the SRAM tiers and took 107 ps against the east half's
+65 ps, and ten of the top's sinks came at 630.1 ps, after every lane
+register. Delay buffers mend only early sinks. With clock nets on M5 and
+above, the lane pins came 27.5 ps apart, but the top's sinks spread from
+477.2 to 609.0 ps (clock-layer-trial-1).
+
 A strong driver does not mend a net whose wire itself is slow. On
 fix-trial-1 the worst of the 14 pins left sits on a net that a BUFx12f
 already drove: its wire reads 67.6 fF from the driver at (248, 205) um to
@@ -671,7 +683,19 @@ cell. In clean-1 that stopped at a new pin in each of three rounds, eight
 minutes into each route, and the next two rounds left the same 1,797
 markers. Where violations remain after the last iteration, the script
 removes the wires of the nets at the markers and routes again, up to eight
-rounds in all. You find each stage's log in ``build/attn_top/logs/`` and its reports
+rounds in all.
+
+The repair rounds have not routed on every detailed route. On the
+detailed route of a clean clone (clean-1), whose tree and route differ
+from top-route-23's, the first round's route stopped at a pin without an
+access point, and the whole-top reroute then left 633 markers with the
+clock balancing (clean-2), 492 without it (clean-3) and 435 with a free
+site beside each new cell (clean-4). Each retry left the same markers,
+about half of them in the channel between the SRAM tiers and a fifth at
+the lanes' pin edges. The detailed route itself was clean, so the cells
+and nets that the repair adds in those two crowded places are the cause,
+and a wider channel between the tiers is the lever that the floorplan
+has not used. You find each stage's log in ``build/attn_top/logs/`` and its reports
 in ``build/attn_top/reports/``. Earlier runs used up to twelve repair and
 mending stages, with clock nets split by hand. Runs top-route-10 and
 top-route-11 in ``runs/top-route.rst`` describe them.

@@ -596,6 +596,15 @@ the extracted wires.
      - n/a
      - 0 (router)
      - top sinks 533.2 to 581.4 ps at SS; hold missed on a result collector scan input behind a new delay buffer, which led to 10 ps of hold margin in the last round
+   * - bench-3
+     - attn_top
+     - tests/run_bench.sh at W = 4, 8 and 16 with tb/design_assertions.sv, and tests/assertions_fault.sh at W = 8 and 16, on commit ebfe214
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 of 9 runs pass at each width with the assertions active; 6 of 6 fault cases pass at each of W = 8 and 16 (the clean case passes and each of the five faults stops its run); the CI steps took 2.6 minutes together
    * - clean-1
      - both
      - make -k -j2 THREADS=8 signoff on a clean clone with a fresh build folder; cloned at aad22f5 for the lane, pulled to 5226a93 before the top's synthesis and to 23cdf95 before its repair rounds, so that every stage ran once from the sources of 23cdf95; stopped by hand in 8_1_fix
@@ -605,6 +614,42 @@ the extracted wires.
      - n/a
      - n/a
      - lane stages byte-identical to lane-route-4; lane sign-off OPEN on equiv and rtl only (signoff-lane-8, 25 passed); 8_1_fix stopped at DRT-1231 in three routing rounds and left 1,797 markers in the next two; top 6_cts and 8_droute differ from top-route-23's; lanes' registers 507.0 to 603.1 ps and top sinks 478.0 to 630.1 ps at 8_droute (the stage's figures)
+   * - clean-2
+     - attn_top
+     - make final-top on a clean clone of commit 251c279 whose build folder holds clean-1's stages up to the top's 8_droute as links, kept by content; stopped by hand in 8_1_fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 633 markers
+     - balanced first round (442 delay buffers, 2,075 cells added); its route stopped at DRT-1231, the whole-top reroute from the guides and two retries each left the same 633 markers (370 shorts, most on M2 and M3 in the channel between the SRAM tiers at x 240 to 300 um)
+   * - clean-3
+     - both
+     - make -k -j2 THREADS=8 signoff in clean-2's clone, moved to commit f5cfd34 (no clock balancing in the repair rounds); stopped by hand in 8_1_fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 492 markers
+     - lane sign-off OPEN on equiv and rtl only (signoff-lane-9, 25 passed); 8_1_fix added 1,362 cells, its route stopped at DRT-1231 on u_value_feeder/holding[150]/SI (as in clean-1 and clean-2), and the whole-top reroute and a retry each left 492 markers (249 shorts, mostly M2 between a new net and an old one)
+   * - clean-4
+     - both
+     - make -k -j2 THREADS=8 signoff in the same clone, moved to commit fec16a4 (new and resized cells legalized with one free site on each side); stopped by hand in 8_1_fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 435 markers
+     - lane sign-off OPEN on equiv and rtl only (signoff-lane-10, 25 passed); the route stopped at the same pin as clean-3's, and the whole-top reroute left 435 markers (223 of 427 read in the channel between the SRAM tiers, y 205 to 226 um, and 83 at the lanes' pin edges); the padding was reverted
+   * - clock-layer-trial-1
+     - attn_top
+     - clean-1's tree, global and detailed route with clock nets on M5 to M7 instead of M4 to M7, 6 threads, in a scratch folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - lane pins 328.6 to 356.1 ps at SS (27.5 ps apart, against 296.7 to 348.8 ps on clean-1's route), top sinks 477.2 to 609.0 ps (against 478.0 to 630.1 ps); the stage's own figures with the lanes' views
    * - checks-14
      - both
      - own checks on signoff-top-9 and signoff-lane-6 files, scan-shift-5, reset-x-5

@@ -17,15 +17,19 @@ buffers changed (commits 46fff73 to ad04627, each with the report or review
 finding that calls for it), and the routed top is repaired in two rounds
 that route only the changed nets. The latest full runs are lane-route-4
 with signoff-lane-7, and top-route-23 (commit 648682e) with signoff-top-11
-and checks-16. The table below gives the latest figure of each target with
-its run.
+and checks-16. `make signoff` from a clean clone (clean-1 to clean-4)
+built the lane byte-identical to lane-route-4 and gave its sign-off again
+(signoff-lane-9, commit f5cfd34), but the top's first repair round did not
+route on that clone's detailed route (see below). The table below gives
+the latest figure of each target with its run.
 
 The design is **not signed off**. Both levels are routed to GDS and
 `signoff run` gives **SIGNOFF OPEN** at both, with the open items listed in
 `signoff/pending`:
 
-- `attn_lane`: 26 checks pass, setup (+7.2 ps) and hold (+1.3 ps) among
-  them. `equiv` and `rtl` stay open where sign-off meets the register copies
+- `attn_lane`: 25 checks pass in signoff-lane-9 (26 in signoff-lane-7,
+  where `lock` had no lock to read), setup (+7.2 ps) and hold (+1.3 ps)
+  among them. `equiv` and `rtl` stay open where sign-off meets the register copies
   that the flow adds after placement. Both are listed as the tool's, and
   `checks/register_copies.tcl` stands in.
 - `attn_top`: 26 checks pass (signoff-top-11), DRC, LVS, clocks,
@@ -48,11 +52,11 @@ test, stated in its commit message.
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
 | Throughput at W = 8 | at least 900 scores per kcycle | 1000 | 648682e | signoff-top-11 |
-| Testbench | every result bit for bit | 13 of 13 sign-off bench runs pass; 27 of 27 runs at W = 4, 8, 16 | 648682e, ad04627 | signoff-top-11, bench-2 |
+| Testbench | every result bit for bit | 13 of 13 sign-off bench runs pass; 27 of 27 runs at W = 4, 8, 16, also with the five design assertions, each of which stops its fault run | 648682e, ebfe214 | signoff-top-11, bench-3 |
 | Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | 648682e, ad04627 | signoff-top-11, signoff-lane-7 |
 | Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 8e9b845 | release-1 (passed again in signoff-lane-7) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ad04627 | function-20 (passed again in signoff-top-11) |
-| Lane sign-off | SIGNOFF PASS | OPEN: 26 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | ad04627 | signoff-lane-7 |
+| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | f5cfd34 | signoff-lane-9 (clean clone) |
 | Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | ad04627 | signoff-lane-7 |
 | Lane DRC and LVS | clean | clean | ad04627 | signoff-lane-7 |
 | Lane power on the workload | none stated | 23.6 mW at TT | ad04627 | signoff-lane-7 |
@@ -124,10 +128,17 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 ## What is open
 
 - Flat insertion: checks-16 misses both the skew (134.5 ps at SS,
-  103.6 ps at FF) and the 595 ps cap at SS (621.6 ps). The repair rounds
-  after routing no longer balance the top on the extracted clock as the
-  earlier stages did (release-1: 99.9 ps and 90.6 ps), and the earliest
-  sinks are registers of u_row_stage and u_kv_fill.
+  103.6 ps at FF) and the 595 ps cap at SS (621.6 ps). Balancing the top on
+  the extracted clock in the repair rounds (`ECO_BALANCE_CLOCK=1`) brought
+  top-route-23's route to about 85 ps by the stage's own figures
+  (fix-trial-7), but it is off by default: on a clean clone's route the
+  lanes' clock pins came 52 ps apart, with the west half of the lanes' root
+  net on M2 in the channel between the SRAM tiers, and some top sinks came
+  after every lane register, which delay buffers cannot mend. The lanes'
+  trunk needs routing on the upper layers, built into the tree stage.
+- The top's repair rounds do not route on every detailed route (clean-1 to
+  clean-4). The markers that remain sit in the channel between the SRAM
+  tiers and at the lanes' pin edges, which points at the floorplan.
 - Flat timing (checks-16): mode `func` misses setup at SS (-45.8 ps, on
   the row inputs into u_row_stage, whose registers are the earliest flat
   sinks) and hold at FF (-5.2 ps, u_key_feeder into lane[1]); TT and mode
@@ -153,7 +164,12 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 The routed top meets setup and hold in sign-off since its repair rounds
 route only the changed nets (`flow/eco_fix.tcl`, `doc/floorplan.rst`,
-Closing the routed top). The runs from a clean checkout that release 1.0
-had are not repeated for the latest sources: top-route-23 reused the
-detailed route of top-route-20 on the same sources, and its repair rounds
-ran in a second checkout of commit 648682e at 8 threads.
+Closing the routed top). That holds for top-route-23, whose repair rounds
+ran on the detailed route of top-route-20 in a second checkout of commit
+648682e. `make signoff` from a clean clone of the latest sources did not
+finish: the clone's tree and detailed route came out different from
+top-route-23's, and on it the first repair round's route stopped at a pin
+without an access point, after which the whole-top reroute left 633, 492
+and 435 markers in three variants (clean-2 to clean-4), about half of them
+in the channel between the SRAM tiers. So the latest sources have no top
+sign-off, and no own-check run on a top built from them.

@@ -693,9 +693,13 @@ clock balancing (clean-2), 492 without it (clean-3) and 435 with a free
 site beside each new cell (clean-4). Each retry left the same markers,
 about half of them in the channel between the SRAM tiers and a fifth at
 the lanes' pin edges. The detailed route itself was clean, so the cells
-and nets that the repair adds in those two crowded places are the cause,
-and a wider channel between the tiers is the lever that the floorplan
-has not used. You find each stage's log in ``build/attn_top/logs/`` and its reports
+and nets that the repair adds in those two crowded places are the cause.
+The pin where each route stopped, u_value_feeder/holding[150]/SI, belongs
+to a flop placed at 267.9, 224.1 um, in the channel's top row 0.3 um
+below the upper tier's SRAMs, whose obstructions leave its pins few
+access points once a neighbour changes. A wider channel between the tiers
+and a placement halo along the SRAM edges are the levers that the
+floorplan has not used. You find each stage's log in ``build/attn_top/logs/`` and its reports
 in ``build/attn_top/reports/``. Earlier runs used up to twelve repair and
 mending stages, with clock nets split by hand. Runs top-route-10 and
 top-route-11 in ``runs/top-route.rst`` describe them.

@@ -650,6 +650,15 @@ the extracted wires.
      - n/a
      - 0 (router)
      - lane pins 328.6 to 356.1 ps at SS (27.5 ps apart, against 296.7 to 348.8 ps on clean-1's route), top sinks 477.2 to 609.0 ps (against 478.0 to 630.1 ps); the stage's own figures with the lanes' views
+   * - ci-3
+     - both
+     - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21 of 21 steps pass in 1,316 s (21.9 minutes), but the run failed its own step count, which still expected 19; the count was corrected in the next commit
    * - checks-14
      - both
      - own checks on signoff-top-9 and signoff-lane-6 files, scan-shift-5, reset-x-5

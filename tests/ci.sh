@@ -115,7 +115,7 @@ cat "$OUT/group_lane_function.txt" "$OUT/group_top_function.txt" "$OUT/group_flo
 # Count the steps, which must all have run
 passed=$(grep -c "^pass " "$RESULTS" || true)
 failed=$(grep -c "^fail " "$RESULTS" || true)
-expected=19
+expected=21
 echo "$passed passed, $failed failed"
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) steps reported, expected $expected"

@@ -1014,4 +1014,6 @@ up to commit 6d329a1, which drew it over with top-route-9; top-route-9 up
 to commit 413b8f7, and top-route-10 up to commit 8bb4b52. top-route-8,
 top-route-8a and clock-split-trial-1 kept no picture: the next run of the
 same stages overwrote their databases, and the trial ran in a scratch
-folder that was not drawn.
+folder that was not drawn. fix-trial-5 to 7 and clock-layer-trial-1 kept no picture either:
+they ran in scratch folders that were not drawn, and clean-1 to clean-4
+stopped before their final stage.

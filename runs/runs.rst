@@ -659,6 +659,15 @@ the extracted wires.
      - n/a
      - n/a
      - 21 of 21 steps pass in 1,316 s (21.9 minutes), but the run failed its own step count, which still expected 19; the count was corrected in the next commit
+   * - ci-4
+     - both
+     - .ci/run on a clean clone of commit 8876556 with an empty HOME, THREADS=4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21 of 21 steps pass in 1,251 s (20.9 minutes)
    * - checks-14
      - both
      - own checks on signoff-top-9 and signoff-lane-6 files, scan-shift-5, reset-x-5

@@ -125,23 +125,23 @@ $(LANE)/synth.v: $(RTL_FILES) flow/synth.tcl flow/synth_stats.tcl $(SYNTH_LIBS)
 	$(call stage,$(LANE),1_synth,yosys -c flow/synth.tcl)
 	@tclsh flow/synth_stats.tcl $(LANE) attn_lane | tee $(LANE)/synth_stats.txt
 
-$(LANE)/2_scan.odb: $(LANE)/synth.v flow/scan.tcl flow/scan_chains.tcl flow/libraries.tcl
+$(LANE)/2_scan.odb: $(LANE)/synth.v flow/scan.tcl flow/scan_chains.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),2_scan,$(OPENROAD) flow/scan.tcl)
 
-$(LANE)/3_floorplan.odb: $(LANE)/2_scan.odb flow/floorplan_lane.tcl
+$(LANE)/3_floorplan.odb: $(LANE)/2_scan.odb flow/floorplan_lane.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),3_floorplan,$(OPENROAD) flow/floorplan_lane.tcl)
 
-$(LANE)/4_pdn.odb: $(LANE)/3_floorplan.odb flow/pdn_lane.tcl
+$(LANE)/4_pdn.odb: $(LANE)/3_floorplan.odb flow/pdn_lane.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),4_pdn,$(OPENROAD) flow/pdn_lane.tcl)
 
-$(LANE)/5_1_global.odb: $(LANE)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
+$(LANE)/5_1_global.odb: $(LANE)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),5_1_global,$(OPENROAD) flow/global_place.tcl)
 
-$(LANE)/5_1_duplicate.odb: $(LANE)/5_1_global.odb flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc
+$(LANE)/5_1_duplicate.odb: $(LANE)/5_1_global.odb flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_lane.func.sdc flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),5_1_duplicate,$(OPENROAD) flow/duplicate.tcl)
 	@cat $(LANE)/reports/duplicate.txt
 
-$(LANE)/5_2_place.odb: $(LANE)/$(PLACE_INPUT).odb $(LANE)/place_input.txt flow/detail_place.tcl
+$(LANE)/5_2_place.odb: $(LANE)/$(PLACE_INPUT).odb $(LANE)/place_input.txt flow/detail_place.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),5_2_place,PLACE_INPUT=$(PLACE_INPUT) $(OPENROAD) flow/detail_place.tcl)
 	@cat $(LANE)/reports/place_summary.txt
 
@@ -172,7 +172,7 @@ $(LANE)/8_droute.odb: $(LANE)/7_groute.odb flow/detail_route.tcl flow/attn_lane.
 $(LANE)/8_droute.spef: $(LANE)/8_droute.odb flow/extract.tcl
 	$(call stage,$(LANE),8_extract,EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
-$(LANE)/8_1_eco.odb: $(LANE)/8_droute.odb $(LANE)/8_droute.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl
+$(LANE)/8_1_eco.odb: $(LANE)/8_droute.odb $(LANE)/8_droute.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),8_1_eco,CORNERS="$(CORNERS)" $(OPENROAD) flow/eco.tcl)
 
 $(LANE)/8_1_eco.spef: $(LANE)/8_1_eco.odb flow/extract.tcl
@@ -180,10 +180,10 @@ $(LANE)/8_1_eco.spef: $(LANE)/8_1_eco.odb flow/extract.tcl
 
 # Second repair of the lane, for a lane that the first leaves a few
 # picoseconds short
-$(LANE)/8_2_eco.odb: $(LANE)/8_1_eco.odb $(LANE)/8_1_eco.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl
+$(LANE)/8_2_eco.odb: $(LANE)/8_1_eco.odb $(LANE)/8_1_eco.spef flow/eco.tcl flow/net_split.tcl flow/route_retry.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),8_2_eco,CORNERS="$(CORNERS)" ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco $(OPENROAD) flow/eco.tcl)
 
-$(LANE)/final.odb: $(LANE)/$(LANE_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
+$(LANE)/final.odb: $(LANE)/$(LANE_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl flow/libraries.tcl flow/attn_lane.settings.tcl
 	$(call stage,$(LANE),9_final,ROUTED=$(LANE_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)
 	@cat $(LANE)/reports/final_summary.txt
 
@@ -220,23 +220,23 @@ $(TOP)/synth.v: $(RTL_FILES) flow/synth.tcl flow/synth_stats.tcl $(SYNTH_LIBS)
 	$(call stage,$(TOP),1_synth,yosys -c flow/synth.tcl)
 	@tclsh flow/synth_stats.tcl $(TOP) attn_top | tee $(TOP)/synth_stats.txt
 
-$(TOP)/2_scan.odb: $(TOP)/synth.v $(LANE)/views/attn_lane.lef flow/scan.tcl flow/scan_chains.tcl flow/libraries.tcl | $(LANE_LIBS)
+$(TOP)/2_scan.odb: $(TOP)/synth.v $(LANE)/views/attn_lane.lef flow/scan.tcl flow/scan_chains.tcl flow/libraries.tcl flow/attn_top.settings.tcl | $(LANE_LIBS)
 	$(call stage,$(TOP),2_scan,LANE_DIR=$(LANE) $(OPENROAD) flow/scan.tcl)
 
-$(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb flow/floorplan_top.tcl
+$(TOP)/3_floorplan.odb: $(TOP)/2_scan.odb flow/floorplan_top.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),3_floorplan,LANE_DIR=$(LANE) $(OPENROAD) flow/floorplan_top.tcl)
 
-$(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl
+$(TOP)/4_pdn.odb: $(TOP)/3_floorplan.odb flow/pdn_top.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),4_pdn,LANE_DIR=$(LANE) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/5_1_global.odb: $(TOP)/4_pdn.odb $(LANE_LIBS) flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
+$(TOP)/5_1_global.odb: $(TOP)/4_pdn.odb $(LANE_LIBS) flow/global_place.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),5_1_global,LANE_DIR=$(LANE) $(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/5_1_duplicate.odb: $(TOP)/5_1_global.odb $(LANE_LIBS) flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc
+$(TOP)/5_1_duplicate.odb: $(TOP)/5_1_global.odb $(LANE_LIBS) flow/duplicate.tcl flow/scan_chains.tcl flow/constraints.tcl flow/sdc/attn_top.func.sdc flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),5_1_duplicate,LANE_DIR=$(LANE) $(OPENROAD) flow/duplicate.tcl)
 	@cat $(TOP)/reports/duplicate.txt
 
-$(TOP)/5_2_place.odb: $(TOP)/$(PLACE_INPUT).odb $(TOP)/place_input.txt flow/detail_place.tcl
+$(TOP)/5_2_place.odb: $(TOP)/$(PLACE_INPUT).odb $(TOP)/place_input.txt flow/detail_place.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),5_2_place,LANE_DIR=$(LANE) PLACE_INPUT=$(PLACE_INPUT) $(OPENROAD) flow/detail_place.tcl)
 	@cat $(TOP)/reports/place_summary.txt
 
@@ -275,16 +275,16 @@ $(TOP)/eco_balance.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(ECO_BALANCE_CLOCK) | cmp -s - $@ || echo $(ECO_BALANCE_CLOCK) > $@
 
-$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+$(TOP)/8_1_fix.odb: $(TOP)/8_droute.odb $(TOP)/8_droute.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),8_1_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_droute ECO_OUTPUT=8_1_fix ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) $(OPENROAD) flow/eco_fix.tcl)
 
 $(TOP)/8_1_fix.spef: $(TOP)/8_1_fix.odb flow/extract.tcl
 	$(call stage,$(TOP),8_1_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_1_fix $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl
+$(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) $(OPENROAD) flow/eco_fix.tcl)
 
-$(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl
+$(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)
 	@cat $(TOP)/reports/final_summary.txt
 

@@ -10,6 +10,7 @@ set pin_layers {M4 M5}
 # Routing and grid
 set min_layer M2
 set max_layer M6
+set clock_min_layer M4
 set supply_pin_layer M6
 
 # Scan chains: clock port, count, first scan port, order

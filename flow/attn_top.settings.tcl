@@ -19,6 +19,13 @@ set min_layer M2
 set max_layer M7
 set supply_pin_layer M9
 
+# Route clock nets from M5. From M4, the west half of the lanes' root net
+# took M2 and M4 through the channel between the SRAM tiers on a clean
+# clone's route (107 ps against the east half's 65 ps). On M5 to M7 the
+# lanes' clock pins came 27.5 ps apart instead of 52.1 ps, and the route
+# was clean (clock-layer-trial-1).
+set clock_min_layer M5
+
 # Scan chains: clock port, count, first scan port, order
 set scan_plan {
   {clk 7 56 west_east}
@@ -27,7 +34,13 @@ set scan_plan {
 set asynchronous_ports {rst_n cfg_rst_n}
 
 # Placement
-set place_density 0.62
+# The value feeder's registers gather where the tier channel meets the
+# pair channels, at the placer's target density. At 0.62 that spot held
+# cells over 60% of its area after the tree, and the repair rounds' routes
+# left hundreds of M2 shorts there (clean-1 to clean-3). The top's region
+# is about a quarter full, so a lower target spreads that hub at little
+# cost in wire.
+set place_density 0.50
 set tap_distance 25
 
 # Clock tree and repair with it

@@ -11,7 +11,7 @@ source flow/clock_report.tcl
 read_db $build/5_2_place.odb
 source flow/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Estimate clock wires on M5, where the tree is routed. The platform's
 # clock figure of 51 ohm/um is about two and a half times M5's.

@@ -8,7 +8,7 @@ set place_input [expr {[info exists ::env(PLACE_INPUT)] ? $::env(PLACE_INPUT) : 
 read_db $build/$place_input.odb
 source flow/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout. Repair skips nets held constant, so

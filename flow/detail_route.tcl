@@ -7,7 +7,7 @@ source flow/$level.settings.tcl
 read_db $build/7_groute.odb
 
 # Route on the global guides kept in the database
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route \
   -output_drc $reports/droute_drc.rpt \
   -output_maze $build/logs/droute_maze.log \

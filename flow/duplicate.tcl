@@ -15,7 +15,7 @@ source flow/$level.settings.tcl
 source flow/scan_chains.tcl
 read_db $build/5_1_global.odb
 source flow/constraints.tcl
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
 set start [clock seconds]

@@ -16,7 +16,7 @@ set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_droute"
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_1_fix"}]
 read_db $build/$input.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Read the routed wires at each corner, with the placement estimate first
 # for the nets that the repair adds

@@ -8,7 +8,7 @@ source flow/checks.tcl
 read_db $build/4_pdn.odb
 source flow/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Check constraints, macros and supplies before spending time on placement
 set faults {}

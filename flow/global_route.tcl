@@ -9,8 +9,8 @@ read_db $build/6_cts.odb
 source flow/tree_constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 
-# Route signals from M2 and clocks from M4, up to the level's top layer
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+# Route signals and clocks on the level's layers
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 set_global_routing_layer_adjustment M2 $routing_adjustment_m2
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose

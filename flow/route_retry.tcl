@@ -4,9 +4,9 @@
 # Two things stop such a run: a pin without an access point (DRT-1231),
 # where old wires of untouched nets block the pin, and a few shorts that
 # the router's later iterations leave where new cells sit among old wires.
-# For the first, every wire is removed and the level is routed from its
-# guides. For the second, the wires of every net named at a marker are
-# removed. Each case routes again.
+# For the first, every wire is removed and the level is routed again from
+# a new global route. For the second, the wires of every net named at a
+# marker are removed. Each case routes again.
 
 # A net's pins with their cells' masters and places
 proc net_signature {net} {
@@ -76,11 +76,15 @@ proc remove_all_wires {block} {
   return $removed
 }
 
-# Route, then mend what stopped or remained, at most eight rounds. The
-# first round that stops at a pin without an access point removes every
-# wire, and the next routes the whole level from its guides. Removing only
-# the wires on the stopped pin's cell, clean-1's first repair round stopped
-# at a new pin in each of its first three rounds, eight minutes each.
+# Route, then mend what stopped or remained, at most eight rounds. A round
+# that stops at a pin without an access point removes every wire and
+# routes the level globally again, and the next round routes it in detail
+# from the new guides. Removing only the wires on the stopped pin's cell,
+# clean-1's first repair round stopped at a new pin in each of its first
+# three rounds, eight minutes each. Keeping the old guides, whose changed
+# nets the incremental router had fitted around the old routes, the whole
+# top came out with 492 to 2,440 shorts that no retry cleared (clean-3,
+# density-trial-1), where the detailed route before the repair was clean.
 proc route_with_retry {drc_report log_file {iterations 64}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= 8} {incr round} {
@@ -91,6 +95,8 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
       }
       set removed [remove_all_wires $block]
       puts "route_retry: round $round stopped at $pin, wires removed from all $removed nets"
+      global_route -congestion_iterations 100 -verbose
+      puts "route_retry: round $round routed the level globally again"
       continue
     }
 

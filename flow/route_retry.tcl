@@ -4,8 +4,8 @@
 # Two things stop such a run: a pin without an access point (DRT-1231),
 # where old wires of untouched nets block the pin, and a few shorts that
 # the router's later iterations leave where new cells sit among old wires.
-# For the first, every wire is removed and the level is routed again from
-# a new global route. For the second, the wires of every net named at a
+# For the first, the wires of every net on the cells around the stopped
+# pin are removed. For the second, the wires of every net named at a
 # marker are removed. Each case routes again.
 
 # A net's pins with their cells' masters and places
@@ -67,36 +67,64 @@ proc marker_nets {report} {
   return [list $markers $nets]
 }
 
-# Remove the wires of every signal and clock net, keeping their guides
-proc remove_all_wires {block} {
-  set removed 0
-  foreach net [$block getNets] {
-    incr removed [remove_net_wire $net]
+# Remove the wires of every net on the cells within a window around a
+# pin's cell, the window reaching the given distances beyond the cell
+proc remove_wires_around {pin_name reach_x reach_y} {
+  set block [ord::get_db_block]
+  set split [string last "/" $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route_retry: no cell for pin $pin_name"
   }
-  return $removed
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set left [expr {[$box xMin] - round($reach_x * $dbu)}]
+  set right [expr {[$box xMax] + round($reach_x * $dbu)}]
+  set bottom [expr {[$box yMin] - round($reach_y * $dbu)}]
+  set top [expr {[$box yMax] + round($reach_y * $dbu)}]
+  set removed 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} {
+      continue
+    }
+    incr cells
+    foreach other_iterm [$inst getITerms] {
+      incr removed [remove_net_wire [$other_iterm getNet]]
+    }
+  }
+  return [list $cells $removed]
 }
 
-# Route, then mend what stopped or remained, at most eight rounds. A round
-# that stops at a pin without an access point removes every wire and
-# routes the level globally again, and the next round routes it in detail
-# from the new guides. Removing only the wires on the stopped pin's cell,
-# clean-1's first repair round stopped at a new pin in each of its first
-# three rounds, eight minutes each. Keeping the old guides, whose changed
-# nets the incremental router had fitted around the old routes, the whole
-# top came out with 492 to 2,440 shorts that no retry cleared (clean-3,
-# density-trial-1), where the detailed route before the repair was clean.
+# Route, then mend what stopped or remained. A round that stops at a pin
+# without an access point removes the wires of every net on the cells
+# within 3 um of the pin's cell, 6 um if it stops there again, and so on,
+# at most 16 times. Removing only the wires on the pin's own cell, clean-1's
+# first repair round stopped at a new pin in each of three rounds. Removing
+# every wire and routing the whole top again, from the kept guides or from
+# a new global route, left 492 to 2,440 shorts that no retry cleared
+# (clean-3, density-trial-1, density-trial-2), where the detailed route
+# before the repair was clean. A round that ends with violations removes
+# the wires of the nets at the markers, at most eight times.
 proc route_with_retry {drc_report log_file {iterations 64}} {
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 8} {incr round} {
+  set stops 0
+  set retries 0
+  set pin_stops [dict create]
+  while {1} {
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1} message]} {
       set pin [inaccessible_pin $log_file]
       if {$pin eq ""} {
         error "route_retry: detailed routing failed: $message"
       }
-      set removed [remove_all_wires $block]
-      puts "route_retry: round $round stopped at $pin, wires removed from all $removed nets"
-      global_route -congestion_iterations 100 -verbose
-      puts "route_retry: round $round routed the level globally again"
+      incr stops
+      if {$stops > 16} {
+        error "route_retry: stopped at a pin without an access point 16 times, last at $pin"
+      }
+      dict incr pin_stops $pin
+      set reach [expr {3.0 * [dict get $pin_stops $pin]}]
+      lassign [remove_wires_around $pin $reach $reach] cells removed
+      puts "route_retry: stop $stops at $pin, wires removed from $removed nets on $cells cells around it"
       continue
     }
 
@@ -106,17 +134,20 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
     }
     lassign [marker_nets $drc_report] markers nets
     if {!$markers} {
-      puts "route_retry: round $round ended with no violation"
+      puts "route_retry: ended with no violation after $stops stops and $retries retries"
       return
     }
     if {![llength $nets]} {
       error "route_retry: $markers violations in $drc_report name no net"
     }
+    incr retries
+    if {$retries > 8} {
+      error "route_retry: violations remain after eight retries, see $drc_report"
+    }
     set removed 0
     foreach net $nets {
       incr removed [remove_net_wire $net]
     }
-    puts "route_retry: round $round left $markers violations, wires removed from $removed nets"
+    puts "route_retry: retry $retries after $markers violations, wires removed from $removed nets"
   }
-  error "route_retry: violations remain after eight rounds, see $drc_report"
 }

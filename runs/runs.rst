@@ -650,6 +650,15 @@ the extracted wires.
      - n/a
      - 0 (router)
      - lane pins 328.6 to 356.1 ps at SS (27.5 ps apart, against 296.7 to 348.8 ps on clean-1's route), top sinks 477.2 to 609.0 ps (against 478.0 to 630.1 ps); the stage's own figures with the lanes' views
+   * - density-trial-1
+     - attn_top
+     - commit acd2a2e (clock nets from M5, placement density 0.50) from global placement to the first repair round, on lane-route-4's lane, 7 threads, in a scratch folder; stopped by hand in 8_1_fix
+     - +0.1 (groute)
+     - 0.0
+     - -46.4 (groute, repaired after routing)
+     - 0
+     - 2,440 markers
+     - the fullest 10 by 10 um window of the placed spine at 52.1% of cells against 64.2% on clean-1's placement, 6 windows over 50% against 13; the tree's estimate put the lane pins 333.5 to 334.7 ps and the top's sinks at 539.1 to 609.6 ps at SS; the detailed route was clean in 21 minutes; 8_1_fix stopped at DRT-1231 on u_value_feeder/lane_value_data[179]/SE (a flop 5 um below the northern lanes' pin edge), and the whole-top detailed route from the kept guides left 2,440 markers (684 M2 shorts, 430 on M4, 267 on M6, most along the channel between the SRAM tiers)
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

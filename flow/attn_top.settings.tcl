@@ -7,8 +7,14 @@ set lane_channel 5.0
 set pin_channel 10.0
 set die_margin 2.16
 set macro_pair_channel 20.0
-set tier_channel 20.0
-set leaf_band 16.0
+# The tier channel and the leaf bands carry the spine's east-west wires
+# on M2 and M4 past the SRAMs, which block those layers. At 20 um and
+# 16 um the first repair round's route left 2,440 markers, 970 of them in
+# the tier channel and 800 in the two bands, mostly shorts between long
+# east-west nets along one track (density-trial-3), where the route before
+# the repair was clean.
+set tier_channel 28.0
+set leaf_band 20.0
 set staging_offset 20.0
 set macro_halo 1.0
 set lane_halo 1.0

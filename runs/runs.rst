@@ -659,6 +659,24 @@ the extracted wires.
      - 0
      - 2,440 markers
      - the fullest 10 by 10 um window of the placed spine at 52.1% of cells against 64.2% on clean-1's placement, 6 windows over 50% against 13; the tree's estimate put the lane pins 333.5 to 334.7 ps and the top's sinks at 539.1 to 609.6 ps at SS; the detailed route was clean in 21 minutes; 8_1_fix stopped at DRT-1231 on u_value_feeder/lane_value_data[179]/SE (a flop 5 um below the northern lanes' pin edge), and the whole-top detailed route from the kept guides left 2,440 markers (684 M2 shorts, 430 on M4, 267 on M6, most along the channel between the SRAM tiers)
+   * - density-trial-2
+     - attn_top
+     - commit 4c83149 (a full global route after DRT-1231) on density-trial-1's detailed route, first repair round, 7 threads, in a scratch folder; stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - 0 (the new global route)
+     - 2,440 markers
+     - the round stopped at the same pin as density-trial-1; the whole-top detailed route from the new guides left the same 2,440 markers on the same 1,571 nets, so the guides were not their cause; many are shorts between long repeater nets of the round along one M6 track in the band below the southern lanes' pin edge (net35451 from wire35451 at 104, 147 um to a buffer 153 um east)
+   * - density-trial-3
+     - attn_top
+     - commit 79cfa83 (wires removed around the stopped pin) on density-trial-1's detailed route, first repair round, 7 threads, in a scratch folder; stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,440 markers
+     - the round stopped at the same pin, the wires of 319 nets on 161 cells around it were removed, and the incremental route then left the same 2,440 markers on the same 1,571 nets as the whole-top routes; by height, 530 lie in the band between the southern lanes and the lower SRAM tier (y 140 to 160 um), 970 in the channel between the tiers (y 200 to 225 um) and 270 in the band below the northern lanes (y 270 to 285 um), mostly shorts between long east-west nets along one track
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

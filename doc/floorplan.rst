@@ -50,7 +50,7 @@ east:
 * the key and value SRAMs in two tiers of four pairs. In each pair the key
   macro is placed FN and the value macro N, so their pins face each other
   across a 20 um channel that holds their write buffers, holding register
-  bits and hold buffers. The tiers stand 20 um apart, with 16 um leaf bands
+  bits and hold buffers. The tiers stand 28 um apart, with 20 um leaf bands
   above and below them;
 * the broadcast root at the middle of the spine, and each lane's leaf
   registers in front of that lane's pins;
@@ -79,7 +79,13 @@ channel between the tiers and the leaf bands carry the spine's horizontal buses
 on M2 and M4: the result buses of the western lanes, the row loads of the
 eastern lanes and the broadcast branches. With 8 um bands and the tiers
 abutting, global routing overflowed by 144,049 in the SRAM region, almost all
-of it on the horizontal layers (run top-route-1).
+of it on the horizontal layers (run top-route-1). With a 20 um channel and
+16 um bands, global and detailed routing were clean, but the first repair
+round's route left 2,440 markers however it was routed again, 970 of them
+in the channel and 800 in the bands, mostly shorts between long east-west
+nets along one track (density-trial-1 to 3). The channel and bands were
+widened to 28 um and 20 um, which makes the spine 156.1 um tall and the die
+480.1 x 445.1 um.
 
 Top utilization is defined over the top's own region: the top's standard
 cells and SRAMs over the core less the eight lane partitions, with a target of

@@ -677,6 +677,24 @@ the extracted wires.
      - n/a
      - 2,440 markers
      - the round stopped at the same pin, the wires of 319 nets on 161 cells around it were removed, and the incremental route then left the same 2,440 markers on the same 1,571 nets as the whole-top routes; by height, 530 lie in the band between the southern lanes and the lower SRAM tier (y 140 to 160 um), 970 in the channel between the tiers (y 200 to 225 um) and 270 in the band below the northern lanes (y 270 to 285 um), mostly shorts between long east-west nets along one track
+   * - clean-5
+     - both
+     - make -k -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff on a clean clone of commit acd2a2e with a fresh build folder, pulled to 4c83149 and then 79cfa83 before the top's first repair round (those commits change only flow/route_retry.tcl); stopped by hand in 8_1_fix
+     - +0.1 (groute)
+     - 0.0
+     - -48.2 (groute, repaired after routing)
+     - 0
+     - 1,163 markers
+     - lane stages byte-identical to lane-route-4 again; lane sign-off OPEN on equiv and rtl only (signoff-lane-11, 25 passed, the same 24 and 155 registers as before); the top's detailed route was clean; 8_1_fix added 1,273 cells, its route stopped at DRT-1231 on u_kv_buffer/key_bank[5]'s wd_in[59], and after the wires around it were removed the route left 1,163 markers on 808 nets in each of two retries
+   * - ci-5
+     - both
+     - .ci/run on a clean clone of commit dc536df with an empty HOME, THREADS=4, beside a detailed route of 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21 of 21 steps pass in about 23 minutes
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

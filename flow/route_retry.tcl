@@ -41,16 +41,21 @@ proc inaccessible_pin {log_file} {
   return $pin
 }
 
-# Markers of a router's report, each opened by "violation type:", and the
-# nets that they name after "srcs:", as net:NAME or as NAME
+# Markers of a router's report, each opened by "violation type:", the
+# nets that they name after "srcs:", as net:NAME or as NAME, and their
+# boxes after "bbox =", in microns
 proc marker_nets {report} {
   set block [ord::get_db_block]
   set nets {}
+  set boxes {}
   set markers 0
   set handle [open $report r]
   while {[gets $handle line] >= 0} {
     if {[regexp {^\s*violation type:} $line]} {
       incr markers
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
     }
     if {![regexp {^\s*srcs:\s*(.*)$} $line - sources]} {
       continue
@@ -64,12 +69,46 @@ proc marker_nets {report} {
     }
   }
   close $handle
-  return [list $markers $nets]
+  if {[llength $boxes] != $markers} {
+    error "route_retry: $markers markers but [llength $boxes] boxes in $report"
+  }
+  return [list $markers $nets $boxes]
 }
 
-# Remove the wires of every net on the cells within a window around a
-# pin's cell, the window reaching the given distances beyond the cell
-proc remove_wires_around {pin_name reach_x reach_y} {
+# Remove the wires of every net on the cells that reach into any of the
+# given boxes, each in microns
+proc remove_wires_in_boxes {boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach box $boxes {
+    lappend windows [lmap value $box {expr {round($value * $dbu)}}]
+  }
+  set removed 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    set hit 0
+    foreach window $windows {
+      lassign $window left bottom right top
+      if {[$other xMax] >= $left && [$other xMin] <= $right && [$other yMax] >= $bottom && [$other yMin] <= $top} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      incr removed [remove_net_wire [$iterm getNet]]
+    }
+  }
+  return [list $cells $removed]
+}
+
+# A box around a pin's cell, the given distance beyond it, in microns
+proc box_around_pin {pin_name reach} {
   set block [ord::get_db_block]
   set split [string last "/" $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -78,23 +117,11 @@ proc remove_wires_around {pin_name reach_x reach_y} {
   }
   set box [$inst getBBox]
   set dbu [$block getDbUnitsPerMicron]
-  set left [expr {[$box xMin] - round($reach_x * $dbu)}]
-  set right [expr {[$box xMax] + round($reach_x * $dbu)}]
-  set bottom [expr {[$box yMin] - round($reach_y * $dbu)}]
-  set top [expr {[$box yMax] + round($reach_y * $dbu)}]
-  set removed 0
-  set cells 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} {
-      continue
-    }
-    incr cells
-    foreach other_iterm [$inst getITerms] {
-      incr removed [remove_net_wire [$other_iterm getNet]]
-    }
-  }
-  return [list $cells $removed]
+  return [list \
+    [expr {[$box xMin] / double($dbu) - $reach}] \
+    [expr {[$box yMin] / double($dbu) - $reach}] \
+    [expr {[$box xMax] / double($dbu) + $reach}] \
+    [expr {[$box yMax] / double($dbu) + $reach}]]
 }
 
 # Route, then mend what stopped or remained. A round that stops at a pin
@@ -106,7 +133,10 @@ proc remove_wires_around {pin_name reach_x reach_y} {
 # a new global route, left 492 to 2,440 shorts that no retry cleared
 # (clean-3, density-trial-1, density-trial-2), where the detailed route
 # before the repair was clean. A round that ends with violations removes
-# the wires of the nets at the markers, at most eight times.
+# the wires of the nets at the markers and of every net on the cells within
+# 1 um of a marker, 2 um on the next retry and so on, at most eight times.
+# Removing only the marker nets' wires, clean-6's second round left the
+# same 97 markers in each retry.
 proc route_with_retry {drc_report log_file {iterations 64}} {
   set stops 0
   set retries 0
@@ -123,7 +153,7 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
       }
       dict incr pin_stops $pin
       set reach [expr {3.0 * [dict get $pin_stops $pin]}]
-      lassign [remove_wires_around $pin $reach $reach] cells removed
+      lassign [remove_wires_in_boxes [list [box_around_pin $pin $reach]]] cells removed
       puts "route_retry: stop $stops at $pin, wires removed from $removed nets on $cells cells around it"
       continue
     }
@@ -132,7 +162,7 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
     if {![file exists $drc_report]} {
       error "route_retry: no report $drc_report"
     }
-    lassign [marker_nets $drc_report] markers nets
+    lassign [marker_nets $drc_report] markers nets boxes
     if {!$markers} {
       puts "route_retry: ended with no violation after $stops stops and $retries retries"
       return
@@ -148,6 +178,13 @@ proc route_with_retry {drc_report log_file {iterations 64}} {
     foreach net $nets {
       incr removed [remove_net_wire $net]
     }
-    puts "route_retry: retry $retries after $markers violations, wires removed from $removed nets"
+    set reach [expr {1.0 * $retries}]
+    set windows [lmap box $boxes {
+      lassign $box x0 y0 x1 y1
+      list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+    }]
+    lassign [remove_wires_in_boxes $windows] cells around
+    incr removed $around
+    puts "route_retry: retry $retries after $markers violations, wires removed from $removed nets, $around of them on $cells cells within $reach um of a marker"
   }
 }

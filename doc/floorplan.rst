@@ -639,8 +639,8 @@ extraction.
 
 With ``ECO_BALANCE_CLOCK=1`` on make's command line, each round first
 balances the top's clock on the extracted wires
-(``flow/clock_balance.tcl``). It is off by default, for the reasons at the
-end of this section. The tree stage balances the top's flops and
+(``flow/clock_balance.tcl``). It is off by default, for the reasons
+below. The tree stage balances the top's flops and
 SRAMs to the lanes' registers on placement estimates, and the routed clock
 differs from them sink by sink. On top-route-23 the top's sinks came at
 487.1 to 581.6 ps at SS after detailed routing, against 521.4 to 565.4 ps
@@ -681,31 +681,35 @@ their bounding box: on release-1's final top, net14983 spans 105 um and
 reads 8.9 kohm and 60.7 fF. Six of the 15 pins left on fix-trial-3 are
 repeaters' inputs, whose half of the route still detours.
 
-Both rounds route through ``flow/route_retry.tcl``.
-Where the router finds a pin without an access point (DRT-1231), old wires
-block it, and the script removes every wire and routes the whole top again
-from its guides. An earlier version removed only the wires on that pin's
-cell. In clean-1 that stopped at a new pin in each of three rounds, eight
-minutes into each route, and the next two rounds left the same 1,797
-markers. Where violations remain after the last iteration, the script
-removes the wires of the nets at the markers and routes again, up to eight
-rounds in all.
+Both rounds route through ``flow/route_retry.tcl``. Where the router
+finds a pin without an access point (DRT-1231), the script removes the
+wires of every net on the cells within 3 um of that pin's cell and routes
+again, with a wider window if it stops at the same pin again. Where
+violations remain after the last iteration, it removes the wires of the
+nets at the markers and of every net on the cells within 1 um of a
+marker, a wider window on each retry, and routes again.
 
-The repair rounds have not routed on every detailed route. On the
-detailed route of a clean clone (clean-1), whose tree and route differ
-from top-route-23's, the first round's route stopped at a pin without an
-access point, and the whole-top reroute then left 633 markers with the
-clock balancing (clean-2), 492 without it (clean-3) and 435 with a free
-site beside each new cell (clean-4). Each retry left the same markers,
-about half of them in the channel between the SRAM tiers and a fifth at
-the lanes' pin edges. The detailed route itself was clean, so the cells
-and nets that the repair adds in those two crowded places are the cause.
-The pin where each route stopped, u_value_feeder/holding[150]/SI, belongs
-to a flop placed at 267.9, 224.1 um, in the channel's top row 0.3 um
-below the upper tier's SRAMs, whose obstructions leave its pins few
-access points once a neighbour changes. A wider channel between the tiers
-and a placement halo along the SRAM edges are the levers that the
-floorplan has not used. You find each stage's log in ``build/attn_top/logs/`` and its reports
+Earlier versions of the script failed on the routes of clean clones. On
+clean-1, removing only the wires on the stopped pin's cell stopped at a
+new pin in each of three rounds. Removing every wire and routing the whole
+top from its guides left 633, 492 and 435 markers (clean-2 to clean-4), and
+the same 2,440 markers from the kept guides, from a new global route and
+after removing the wires around the pin (density-trial-1 to 3). Removing
+only the marker nets' wires left the same markers in every retry (clean-5,
+clean-6). The markers sat in the three east-west channels of the spine,
+the tier channel and the two leaf bands, as shorts between long nets along
+one track. That congestion is the floorplan's, and the tier channel and
+bands were widened (Top floorplan above).
+
+Two more changes to the top go with the wider channels. Clock nets route on
+M5 to M7 (``clock_min_layer``), since from M4 the west half of the lanes'
+root net took M2 through the tier channel on clean-1 and came 42 ps later
+than the east half. The placement density is 0.50 instead of 0.62, since
+the value feeder's registers gathered at the mouths of the pair channels
+at the placer's target. On density-trial-1's placement the fullest 10 um
+square of the spine held 52.1% cells against 64.2% on clean-1's.
+
+You find each stage's log in ``build/attn_top/logs/`` and its reports
 in ``build/attn_top/reports/``. Earlier runs used up to twelve repair and
 mending stages, with clock nets split by hand. Runs top-route-10 and
 top-route-11 in ``runs/top-route.rst`` describe them.

@@ -285,14 +285,15 @@ repair_design -slew_margin 10 -cap_margin 10
 set removal [expr {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100 {*}$removal
 
-# The last round repairs hold with 10 ps of margin, and only where setup
-# stays met, since no later round measures its routes. With 5 ps and a
-# balanced clock, fix-trial-7 ended at -0.7 ps hold at FF on a flop behind
-# a new delay buffer, and at +3.8 ps setup.
+# The last round repairs hold only where setup stays met, since no later
+# round measures its routes. With 10 ps of margin, clean-6's last round
+# added 142 hold buffers, and its route left 97 markers, each between a
+# new net and an old one, that no retry cleared. With 5 ps, top-route-23
+# met hold by 3.2 ps in sign-off (signoff-top-11).
 if {$removal eq ""} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 } else {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 5
 }
 foreach name $strong_drivers {
   unset_dont_touch [get_cells $name]
@@ -326,7 +327,13 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
+# Give the last round's new cells a free site on each side, so that their
+# pins keep access points among the old routes
+if {$removal ne ""} {
+  set_placement_padding -global -left 1 -right 1
+}
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }

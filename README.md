@@ -56,7 +56,7 @@ test, stated in its commit message.
 | Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | 648682e, ad04627 | signoff-top-11, signoff-lane-7 |
 | Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 8e9b845 | release-1 (passed again in signoff-lane-7) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ad04627 | function-20 (passed again in signoff-top-11) |
-| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | f5cfd34 | signoff-lane-9 (clean clone) |
+| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | acd2a2e | signoff-lane-11 (clean-5, a clean clone) |
 | Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | ad04627 | signoff-lane-7 |
 | Lane DRC and LVS | clean | clean | ad04627 | signoff-lane-7 |
 | Lane power on the workload | none stated | 23.6 mW at TT | ad04627 | signoff-lane-7 |
@@ -68,7 +68,7 @@ test, stated in its commit message.
 | Top DRC and LVS | clean | clean (210,353 markers in rules that stock blocks break) | 648682e | signoff-top-11 |
 | Top static drop | at most 2.5% | 2.18% on VDD, 1.72% on VSS, each lane at its run's 23.55 mW | 648682e | signoff-top-11 |
 | Top power on the workload | none stated | 307.5 mW at TT | 648682e | signoff-top-11 |
-| Top global routing | no overflow | 0 | ad04627 | top-route-20 |
+| Top global routing | no overflow | 0 | dc536df | clean-6 |
 | Flat insertion and skew | at most 595 ps, 100 ps | 487.1 to 621.6 ps at SS (134.5 ps skew), 313.1 to 416.8 ps at FF (103.6 ps); missed (release-1: 99.9 ps and 90.6 ps skew) | 648682e | checks-16 |
 | Flat timing | no negative slack | func: -45.8 ps setup at SS (TNS -5,063.5 ps, row inputs into u_row_stage) and -5.2 ps hold at FF (missed); TT and shift meet | 648682e | checks-16 |
 | Lane cells | 30,000 planned | 66,542 at synthesis, W = 8 | ad04627 | lane-route-4 |
@@ -79,7 +79,7 @@ test, stated in its commit message.
 | Top utilization (own region) | 53% on the placed top | 22.4% placed, 24.8% routed (missed) | 648682e | checks-16 |
 | Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | 648682e | scan-shift-6 |
 | Reset | no unknown control output after reset | passes at RTL and gate level | 648682e | reset-x-6 |
-| Top aspect ratio | at most 1.3 | 1.12 (480.1 x 429.0 um die) | 8e9b845 | release-1 |
+| Top aspect ratio | at most 1.3 | 1.08 (480.1 x 445.0 um die) | dc536df | clean-6 |
 | SLVT share | at most 28% | 0% at both levels | 648682e | checks-16 |
 | Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | 648682e | checks-16 |
 | Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | 8e9b845 | release-1 |

@@ -695,6 +695,15 @@ the extracted wires.
      - n/a
      - n/a
      - 21 of 21 steps pass in about 23 minutes
+   * - clean-6
+     - attn_top
+     - make THREADS=8 final-top on a clean clone of commit dc536df (tier channel 28 um, leaf bands 20 um), whose build folder took clean-5's lane by copy and kept it by content; pulled to f055036 and then e2b1909 before the repair rounds (flow/route_retry.tcl and flow/eco_fix.tcl only)
+     - +6.0 (final)
+     - 0.0
+     - -2.9 at FF (final, value_bank[2] wd_in[63]); +5.5 at SS
+     - 0
+     - clean
+     - spine 156.1 um, die 480.1 x 445.0 um; tree estimate 547.4 to 600.2 ps flat at SS; global route +2.1 ps setup and -24.8 ps hold before repair; detailed route clean in 19 minutes; 8_1_fix added 780 cells (89 hold buffers) and routed clean with no stop; at dc536df and f055036 the last round added 142 hold buffers at 10 ps of margin and its route left the same 97 markers (each between a new net and an old one) in every retry, with or without the cells around the markers freed; at e2b1909 (5 ps of margin, padded new cells) it added 3 hold buffers and routed clean; the final report still reads -2.9 ps hold at FF on value_bank[2]'s wd_in[63], which both rounds' repairs had taken for mended on their estimates
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

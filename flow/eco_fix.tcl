@@ -276,6 +276,29 @@ foreach name $strong_drivers {
 }
 puts "eco_fix: [dict size $slow_by_net] slow data nets, $repeaters repeaters, [llength $swapped] drivers swapped for $strong_master, $inserted buffers inserted"
 
+# Delay each load that misses hold on the extraction, in the last round.
+# The tool's hold repair judges the nets that it changes by their
+# placement estimate. On clean-6 it took an SRAM data input that the
+# extraction read at -2.9 ps at FF for mended in both rounds, and the miss
+# reached the final database. A load with under 30 ps of setup slack is
+# left to the tool.
+set hold_delays 0
+if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+    set load [get_property $path endpoint]
+    set setup_slack [get_property $load slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < 30.0} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+    insert_buffer -net [get_nets -of_objects $load] -load_pins [list $load] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_delay_$hold_delays -net_name hold_delay_net_$hold_delays
+    incr hold_delays
+  }
+}
+puts "eco_fix: $hold_delays hold misses delayed at their loads"
+
 # Repair slew, setup and hold
 repair_design -slew_margin 10 -cap_margin 10
 # The last round keeps every buffer (ECO_KEEP_BUFFERS). A removed buffer

@@ -704,6 +704,24 @@ the extracted wires.
      - 0
      - clean
      - spine 156.1 um, die 480.1 x 445.0 um; tree estimate 547.4 to 600.2 ps flat at SS; global route +2.1 ps setup and -24.8 ps hold before repair; detailed route clean in 19 minutes; 8_1_fix added 780 cells (89 hold buffers) and routed clean with no stop; at dc536df and f055036 the last round added 142 hold buffers at 10 ps of margin and its route left the same 97 markers (each between a new net and an old one) in every retry, with or without the cells around the markers freed; at e2b1909 (5 ps of margin, padded new cells) it added 3 hold buffers and routed clean; the final report still reads -2.9 ps hold at FF on value_bank[2]'s wd_in[63], which both rounds' repairs had taken for mended on their estimates
+   * - signoff-top-12
+     - attn_top
+     - signoff run -j 8 --record on clean-6's final top (commit e2b1909) with signoff-lane-11's lane run; stopped by hand after its slack check
+     - +6.0 (flow's final)
+     - n/a
+     - -2.9 at FF
+     - n/a
+     - n/a
+     - FAIL on slack: hold in func and shift at FF missed by 2.937 ps at u_kv_buffer/value_bank[2]'s wd_in[63], from u_kv_fill/macro_port[2].u_value_buffer.held_data[63] (1 of 15,853 endpoints), as the flow's final report read; the 19 checks that ran before it passed (lock, size, structure, design, bench, gatesim, coverage, equiv, rtl, placement, mutants, lvs, grid, crossings, power, macros, parasitics, electrical, corners)
+   * - clean-7
+     - attn_top
+     - make THREADS=8 final-top on a clean clone of commit d793213 (hold misses on the extraction delayed at their loads in the last round), whose build folder took clean-6's stages up to 8_1_fix's extraction by copy; 8_1_fix ran again and came out byte-identical
+     - +6.0 (final)
+     - 0.0
+     - +1.6 at FF (final); +5.5 at SS
+     - 0
+     - clean
+     - the last round delayed 1 load (value_bank[2]'s wd_in[63]), added 3 hold buffers and 8 cells in all, and routed clean with no stop or retry
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

@@ -128,17 +128,15 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 ## What is open
 
 - Flat insertion: checks-16 misses both the skew (134.5 ps at SS,
-  103.6 ps at FF) and the 595 ps cap at SS (621.6 ps). Balancing the top on
-  the extracted clock in the repair rounds (`ECO_BALANCE_CLOCK=1`) brought
-  top-route-23's route to about 85 ps by the stage's own figures
-  (fix-trial-7), but it is off by default: on a clean clone's route the
-  lanes' clock pins came 52 ps apart, with the west half of the lanes' root
-  net on M2 in the channel between the SRAM tiers, and some top sinks came
-  after every lane register, which delay buffers cannot mend. The lanes'
-  trunk needs routing on the upper layers, built into the tree stage.
-- The top's repair rounds do not route on every detailed route (clean-1 to
-  clean-4). The markers that remain sit in the channel between the SRAM
-  tiers and at the lanes' pin edges, which points at the floorplan.
+  103.6 ps at FF) and the 595 ps cap at SS (621.6 ps). The top now routes
+  its clock nets from M5, and the tree's estimate on clean-6 put the flat
+  clock at 547.4 to 600.2 ps at SS; no own check has measured a top built
+  from the latest sources yet. Balancing on the extracted clock in the
+  repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
+- The top's repair rounds now route on a clean clone (clean-6, clean-7)
+  after the spine's tier channel and leaf bands were widened, at the cost of
+  a die 16 um taller. The route retries in `flow/route_retry.tcl` did not
+  clear the markers of the narrower spine (clean-5, density-trial-1 to 3).
 - Flat timing (checks-16): mode `func` misses setup at SS (-45.8 ps, on
   the row inputs into u_row_stage, whose registers are the earliest flat
   sinks) and hold at FF (-5.2 ps, u_key_feeder into lane[1]); TT and mode
@@ -162,14 +160,10 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.
 
-The routed top meets setup and hold in sign-off since its repair rounds
-route only the changed nets (`flow/eco_fix.tcl`, `doc/floorplan.rst`,
-Closing the routed top). That holds for top-route-23, whose repair rounds
-ran on the detailed route of top-route-20 in a second checkout of commit
-648682e. `make signoff` from a clean clone of the latest sources did not
-finish: the clone's tree and detailed route came out different from
-top-route-23's, and on it the first repair round's route stopped at a pin
-without an access point, after which the whole-top reroute left 633, 492
-and 435 markers in three variants (clean-2 to clean-4), about half of them
-in the channel between the SRAM tiers. So the latest sources have no top
-sign-off, and no own-check run on a top built from them.
+The top built by `make final-top` on a clean clone of the latest sources
+(clean-7) meets setup by 6.0 ps at SS and hold by 1.6 ps at FF in the flow's
+final report, with clean detailed routes in both repair rounds. Its
+sign-off, signoff-top-13, was running when this was written, and the own
+checks on it had not run. The previous top sign-off, signoff-top-12 on
+clean-6, failed only hold on one SRAM data input by 2.9 ps, which the last
+repair round now delays (`flow/eco_fix.tcl`).

@@ -524,6 +524,24 @@ the extracted wires.
      - 0
      - 0 (router)
      - no slew or capacitance violator in the flow's extraction; 8_1_fix byte-identical to top-route-22's
+   * - scan-shift-7
+     - both
+     - tests/scan_shift.sh on the final netlists of clean-5's lane and clean-7's top, and the lane's scan-enable fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 7 of 7 and top 64 of 64 chains shift in 282 s; the fault run fails as it should (6 of 7 chains)
+   * - reset-x-7
+     - both
+     - tests/reset_x.sh at RTL and on the final netlists of clean-5's lane and clean-7's top, and the skipped-reset fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes at RTL and gate level (no unknown control output after reset, 630 samples); the fault run fails as it should (lane 1 result_valid unknown)
    * - scan-shift-6
      - both
      - tests/scan_shift.sh on the final netlists of lane-route-4 and top-route-23, and the lane's scan-enable fault

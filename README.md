@@ -77,8 +77,8 @@ test, stated in its commit message.
 | Top die area | at most 161,300 um2 (goal of the freeze) | 205,980 um2 (missed) | 648682e | signoff-top-11 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, 62.0% routed | ad04627 | checks-16 |
 | Top utilization (own region) | 53% on the placed top | 22.4% placed, 24.8% routed (missed) | 648682e | checks-16 |
-| Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | 648682e | scan-shift-6 |
-| Reset | no unknown control output after reset | passes at RTL and gate level | 648682e | reset-x-6 |
+| Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | d793213 | scan-shift-7 |
+| Reset | no unknown control output after reset | passes at RTL and gate level | d793213 | reset-x-7 |
 | Top aspect ratio | at most 1.3 | 1.08 (480.1 x 445.0 um die) | dc536df | clean-6 |
 | SLVT share | at most 28% | 0% at both levels | 648682e | checks-16 |
 | Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | 648682e | checks-16 |
@@ -164,6 +164,7 @@ The top built by `make final-top` on a clean clone of the latest sources
 (clean-7) meets setup by 6.0 ps at SS and hold by 1.6 ps at FF in the flow's
 final report, with clean detailed routes in both repair rounds. Its
 sign-off, signoff-top-13, was running when this was written, and the own
-checks on it had not run. The previous top sign-off, signoff-top-12 on
+report checks on it had not run. Its chains shift and its reset leaves no
+unknown control output (scan-shift-7, reset-x-7). The previous top sign-off, signoff-top-12 on
 clean-6, failed only hold on one SRAM data input by 2.9 ps, which the last
 repair round now delays (`flow/eco_fix.tcl`).

@@ -740,6 +740,24 @@ the extracted wires.
      - 0
      - clean
      - the last round delayed 1 load (value_bank[2]'s wd_in[63]), added 3 hold buffers and 8 cells in all, and routed clean with no stop or retry
+   * - signoff-top-13
+     - attn_top
+     - signoff run -j 8 --record on clean-7's final top (commit d793213) with signoff-lane-11's lane run copied beside it (the lane byte-identical)
+     - +8.3
+     - 0.0
+     - +1.6 at FF
+     - n/a
+     - clean
+     - SIGNOFF FAIL: 26 checks pass; clocks fails on clock slew at TT (22 of 5,889 pins over 60 ps, worst 92.2 ps at u_key_feeder/lane_key_first[0]/CLK, whose leaf net is one BUFx16f driving six loads over 65 by 75 um); levels and the die goal open; static drop 2.16% on VDD and 1.66% on VSS; port skew 26.8 ps; 306.8 mW at TT; die 213,632 um2
+   * - checks-17
+     - both
+     - checks/run_all.sh and its must-fail run on signoff-top-13's and signoff-lane-11's files
+     - -29.2 (flat)
+     - -273.8 (flat)
+     - +0.8 (flat, FF)
+     - n/a
+     - n/a
+     - 4 of 8 pass (channels, SLVT share, register fanout, register copies); flat clock 530.0 to 609.7 ps at SS (79.7 ps skew) and 339.5 to 418.4 ps at FF (78.8 ps), the cap missed; flat setup missed in func at SS only; utilization 20.2% placed; softmax_hold at 53.4%
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

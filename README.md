@@ -60,28 +60,28 @@ test, stated in its commit message.
 | Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | ad04627 | signoff-lane-7 |
 | Lane DRC and LVS | clean | clean | ad04627 | signoff-lane-7 |
 | Lane power on the workload | none stated | 23.6 mW at TT | ad04627 | signoff-lane-7 |
-| Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | 648682e | checks-16 |
+| Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | d793213 | checks-17 |
 | Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | 8e9b845 | release-1 |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; `levels` and the die area goal open | 648682e | signoff-top-11 |
-| Top setup and hold at SS and FF | no negative slack | +8.5 ps setup at SS, +3.2 ps hold at FF (met) | 648682e | signoff-top-11 |
-| Top slew | 320 ps data, 60 ps clock at TT | no pin over Liberty's or the SDC's limit (met) | 648682e | signoff-top-11 |
-| Top DRC and LVS | clean | clean (210,353 markers in rules that stock blocks break) | 648682e | signoff-top-11 |
-| Top static drop | at most 2.5% | 2.18% on VDD, 1.72% on VSS, each lane at its run's 23.55 mW | 648682e | signoff-top-11 |
-| Top power on the workload | none stated | 307.5 mW at TT | 648682e | signoff-top-11 |
+| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; `clocks` fails on clock slew (22 pins); `levels` and the die area goal open | d793213 | signoff-top-13 (clean-7, a clean clone) |
+| Top setup and hold at SS and FF | no negative slack | +8.3 ps setup at SS, +1.6 ps hold at FF (met) | d793213 | signoff-top-13 |
+| Top slew | 320 ps data, 60 ps clock at TT | data pins met; 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps (missed) | d793213 | signoff-top-13 |
+| Top DRC and LVS | clean | clean (211,000 markers in rules that stock blocks break) | d793213 | signoff-top-13 |
+| Top static drop | at most 2.5% | 2.16% on VDD, 1.66% on VSS, each lane at its run's power | d793213 | signoff-top-13 |
+| Top power on the workload | none stated | 306.8 mW at TT | d793213 | signoff-top-13 |
 | Top global routing | no overflow | 0 | dc536df | clean-6 |
-| Flat insertion and skew | at most 595 ps, 100 ps | 487.1 to 621.6 ps at SS (134.5 ps skew), 313.1 to 416.8 ps at FF (103.6 ps); missed (release-1: 99.9 ps and 90.6 ps skew) | 648682e | checks-16 |
-| Flat timing | no negative slack | func: -45.8 ps setup at SS (TNS -5,063.5 ps, row inputs into u_row_stage) and -5.2 ps hold at FF (missed); TT and shift meet | 648682e | checks-16 |
+| Flat insertion and skew | at most 595 ps, 100 ps | 530.0 to 609.7 ps at SS (79.7 ps skew, the cap missed by 14.7 ps), 339.5 to 418.4 ps at FF (78.8 ps) | d793213 | checks-17 |
+| Flat timing | no negative slack | func: -29.2 ps setup at SS (TNS -273.8 ps, lane_reset_leaf[0] into lane[7]'s scaler), hold met at every corner (+0.8 ps at FF); TT and shift meet | d793213 | checks-17 |
 | Lane cells | 30,000 planned | 66,542 at synthesis, W = 8 | ad04627 | lane-route-4 |
 | Top cells | 14,000 planned | 21,754 at synthesis | ad04627 | top-route-20 |
 | Lane die area | at most 17,000 um2 (goal of the freeze) | 16,251 um2 | ad04627 | signoff-lane-7 |
-| Top die area | at most 161,300 um2 (goal of the freeze) | 205,980 um2 (missed) | 648682e | signoff-top-11 |
+| Top die area | at most 161,300 um2 (goal of the freeze) | 213,632 um2 (missed) | d793213 | signoff-top-13 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, 62.0% routed | ad04627 | checks-16 |
-| Top utilization (own region) | 53% on the placed top | 22.4% placed, 24.8% routed (missed) | 648682e | checks-16 |
+| Top utilization (own region) | 53% on the placed top | 20.2% placed, 22.1% routed (missed) | d793213 | checks-17 |
 | Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | d793213 | scan-shift-7 |
 | Reset | no unknown control output after reset | passes at RTL and gate level | d793213 | reset-x-7 |
 | Top aspect ratio | at most 1.3 | 1.08 (480.1 x 445.0 um die) | dc536df | clean-6 |
-| SLVT share | at most 28% | 0% at both levels | 648682e | checks-16 |
-| Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | 648682e | checks-16 |
+| SLVT share | at most 28% | 0% at both levels | d793213 | checks-17 |
+| Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | d793213 | checks-17 |
 | Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | 8e9b845 | release-1 |
 
 Each figure names the commit whose sources made it and its run in
@@ -127,30 +127,35 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- Flat insertion: checks-16 misses both the skew (134.5 ps at SS,
-  103.6 ps at FF) and the 595 ps cap at SS (621.6 ps). The top now routes
-  its clock nets from M5, and the tree's estimate on clean-6 put the flat
-  clock at 547.4 to 600.2 ps at SS; no own check has measured a top built
-  from the latest sources yet. Balancing on the extracted clock in the
-  repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
+- Top clock slew: signoff-top-13 fails `clocks` on 22 of 5,889 clock pins
+  over the 60 ps limit at TT (worst 92.2 ps at u_key_feeder/lane_key_first[0]).
+  The worst pin's leaf net, clknet_leaf_29_clk_regs, is one BUFx16f driving
+  six loads spread over 65 by 75 um of the spine. The tree stage's leaves
+  need a span limit, or the last repair round a clock slew repair on the
+  extraction.
+- Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
+  78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the
+  latest sink at SS comes at 609.7 ps against the 595 ps cap. Balancing on
+  the extracted clock in the repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
 - The top's repair rounds now route on a clean clone (clean-6, clean-7)
   after the spine's tier channel and leaf bands were widened, at the cost of
   a die 16 um taller. The route retries in `flow/route_retry.tcl` did not
   clear the markers of the narrower spine (clean-5, density-trial-1 to 3).
-- Flat timing (checks-16): mode `func` misses setup at SS (-45.8 ps, on
-  the row inputs into u_row_stage, whose registers are the earliest flat
-  sinks) and hold at FF (-5.2 ps, u_key_feeder into lane[1]); TT and mode
-  `shift` meet. Sign-off times the top with the lane's views and meets.
+- Flat timing (checks-17): mode `func` misses setup at SS by 29.2 ps (from
+  lane_reset_leaf[0] into lane[7]'s scaler); hold meets at every corner and
+  TT and mode `shift` meet. Sign-off times the top with the lane's views and
+  meets.
 - Register copies: `flow/duplicate.tcl` takes every register of the lanes
   and feeders to at most 24 loads, but sign-off's `equiv` left one of the
   lane's 390 copies without a partner and its random `rtl` compare starts
   copies from states of their own. Both are listed as the tool's (tried
-  again with signoff 1.6d in signoff-lane-6, release-1 and signoff-lane-7), and
+  again with signoff 1.6d in signoff-lane-6, release-1, signoff-lane-7 and
+  signoff-lane-11), and
   `checks/register_copies.tcl` stands in. The top's `levels` waits on the
   lane.
 - The lane's score-path table fails on softmax_hold at 53.4% of the period.
-- The top's own region is at 22.4% utilization on the placed top against
-  53% (checks-16), and its die at 205,980 um2 against the 161,300 um2 goal. The
+- The top's own region is at 20.2% utilization on the placed top against
+  53% (checks-17), and its die at 213,632 um2 against the 161,300 um2 goal. The
   floorplan budget in `doc/floorplan.rst` shows that no lever within the
   outline limits reaches 53% (best 38.3%).
 - The lane's exponentials are still nine side by side. A four-wide trial
@@ -161,10 +166,11 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The remaining items are listed in `signoff/pending`.
 
 The top built by `make final-top` on a clean clone of the latest sources
-(clean-7) meets setup by 6.0 ps at SS and hold by 1.6 ps at FF in the flow's
-final report, with clean detailed routes in both repair rounds. Its
-sign-off, signoff-top-13, was running when this was written, and the own
-report checks on it had not run. Its chains shift and its reset leaves no
-unknown control output (scan-shift-7, reset-x-7). The previous top sign-off, signoff-top-12 on
-clean-6, failed only hold on one SRAM data input by 2.9 ps, which the last
-repair round now delays (`flow/eco_fix.tcl`).
+(clean-7) routes clean through both repair rounds and meets setup by 8.3 ps
+at SS and hold by 1.6 ps at FF in sign-off (signoff-top-13). That run
+fails only on the clock slew above, besides the open `levels` and die
+goal. The own checks on it (checks-17) pass channels, SLVT share, register
+fanout and register copies, and miss utilization, score path, the flat
+clock cap and flat setup as listed above. The lane of that build is
+byte-identical to lane-route-4, and its sign-off (signoff-lane-11) is OPEN
+only on the two tool rows.

@@ -491,7 +491,9 @@ top flops and SRAMs             within the    538.8 to 582.4 ps against lane
 
 The lane tree's window, 44 ps late in lane-route-2, is the largest share of
 the skew. The routed figures of both levels together are in ``runs/`` under
-the checks of each run.
+the checks of each run. On the sign-off files of clean-7, with the top's
+clock nets on M5 and up, every sink came at 530.0 to 609.7 ps at SS, which
+meets the skew (79.7 ps) and misses the cap by 14.7 ps (checks-17).
 
 No clock net is split or buffered by hand after the clock tree stage. Figures
 measured on each run are in ``runs/``.

@@ -25,13 +25,13 @@ netlist with its lanes as models, and you place no lane on its own.
      - Die
      - Supply pins
    * - ``attn_top``
-     - 476.658 x 426.870 um
-     - VDD and VSS on M9 straps with the M8 mesh below, 120 bump sites each
+     - 480.114 x 444.960 um
+     - VDD and VSS on M9 straps with the M8 mesh below, 132 bump sites for VDD and 120 for VSS
    * - ``attn_lane``
-     - 113.346 x 141.210 um
+     - 114.210 x 142.290 um
      - VDD and VSS on M6 straps
 
-The top's die is from top-route-3 and the lane's from lane-place-3. The top
+The top's die is from clean-6 and the lane's from lane-route-4. The top
 routes signals up to M7 and leaves M8 and M9 to its supply mesh. Its LEF
 blocks every layer over the whole outline, so you route nothing over the
 block.

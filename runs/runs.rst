@@ -748,7 +748,7 @@ the extracted wires.
      - +1.6 at FF
      - n/a
      - clean
-     - SIGNOFF FAIL: 26 checks pass; clocks fails on clock slew at TT (22 of 5,889 pins over 60 ps, worst 92.2 ps at u_key_feeder/lane_key_first[0]/CLK, whose leaf net is one BUFx16f driving six loads over 65 by 75 um); levels and the die goal open; static drop 2.16% on VDD and 1.66% on VSS; port skew 26.8 ps; 306.8 mW at TT; die 213,632 um2
+     - SIGNOFF FAIL: 26 checks pass; clocks fails on clock slew at TT (22 of 5,889 pins over 60 ps, worst 92.2 ps at u_key_feeder/lane_key_first[0]/CLK, whose leaf net is one BUFx16f driving six loads over 65 by 75 um, among them the clock pins of key_bank[2] and key_bank[6] in both SRAM tiers); levels and the die goal open; static drop 2.16% on VDD and 1.66% on VSS; port skew 26.8 ps; 306.8 mW at TT; die 213,632 um2
    * - checks-17
      - both
      - checks/run_all.sh and its must-fail run on signoff-top-13's and signoff-lane-11's files

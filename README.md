@@ -130,8 +130,10 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - Top clock slew: signoff-top-13 fails `clocks` on 22 of 5,889 clock pins
   over the 60 ps limit at TT (worst 92.2 ps at u_key_feeder/lane_key_first[0]).
   The worst pin's leaf net, clknet_leaf_29_clk_regs, is one BUFx16f driving
-  six loads spread over 65 by 75 um of the spine. The tree stage's leaves
-  need a span limit, or the last repair round a clock slew repair on the
+  six loads spread over 65 by 75 um, among them the clock pins of
+  key_bank[2] and key_bank[6] in both SRAM tiers, which the tree stage hangs
+  on register leaves. The SRAM clock pins need leaves of their own or a
+  span limit, or the last repair round a clock slew repair on the
   extraction.
 - Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
   78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the

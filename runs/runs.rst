@@ -766,7 +766,7 @@ the extracted wires.
      - n/a
      - n/a
      - n/a
-     - 21 of 21 steps pass in about 24 minutes
+     - 21 of 21 steps pass in 22.9 minutes
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

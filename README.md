@@ -51,9 +51,9 @@ test, stated in its commit message.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | 648682e | signoff-top-11 |
-| Testbench | every result bit for bit | 13 of 13 sign-off bench runs pass; 27 of 27 runs at W = 4, 8, 16, also with the five design assertions, each of which stops its fault run | 648682e, ebfe214 | signoff-top-11, bench-3 |
-| Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | 648682e, ad04627 | signoff-top-11, signoff-lane-7 |
+| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | d793213 | signoff-top-13 |
+| Testbench | every result bit for bit | 13 of 13 sign-off bench runs pass; 27 of 27 runs at W = 4, 8, 16, also with the five design assertions, each of which stops its fault run | d793213, ebfe214 | signoff-top-13, bench-3 |
+| Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | d793213, acd2a2e | signoff-top-13, signoff-lane-11 |
 | Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 8e9b845 | release-1 (passed again in signoff-lane-7) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ad04627 | function-20 (passed again in signoff-top-11) |
 | Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | acd2a2e | signoff-lane-11 (clean-5, a clean clone) |

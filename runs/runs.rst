@@ -757,7 +757,7 @@ the extracted wires.
      - +0.8 (flat, FF)
      - n/a
      - n/a
-     - 4 of 8 pass (channels, SLVT share, register fanout, register copies); flat clock 530.0 to 609.7 ps at SS (79.7 ps skew) and 339.5 to 418.4 ps at FF (78.8 ps), the cap missed; flat setup missed in func at SS only; utilization 20.2% placed; softmax_hold at 53.4%
+     - 4 of 8 pass (channels, SLVT share, register fanout, register copies), and each of the 8 fails as it should in the must-fail run; flat clock 530.0 to 609.7 ps at SS (79.7 ps skew) and 339.5 to 418.4 ps at FF (78.8 ps), the cap missed; flat setup missed in func at SS only; utilization 20.2% placed; softmax_hold at 53.4%
    * - ci-6
      - both
      - .ci/run on a clean clone of commit c549955 with an empty HOME, THREADS=4

@@ -299,8 +299,27 @@ if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
 }
 puts "eco_fix: $hold_delays hold misses delayed at their loads"
 
-# Repair slew, setup and hold
+# Repair slew, setup and hold. The tool's slew repair stops with RSZ-3006
+# when it tries to buffer a net ahead of a load that is held, as a strong
+# driver's input is (trial-11), so the nets into the strong drivers are held
+# too while it runs.
+set held_nets [dict create]
+foreach name $strong_drivers {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set held_nets [get_full_name $net] $net
+    }
+  }
+}
+dict for {name net} $held_nets {
+  set_dont_touch $net
+}
 repair_design -slew_margin 10 -cap_margin 10
+dict for {name net} $held_nets {
+  unset_dont_touch $net
+}
+puts "eco_fix: [dict size $held_nets] nets into strong drivers held during the slew repair"
 # The last round keeps every buffer (ECO_KEEP_BUFFERS). A removed buffer
 # joins two routed nets into one that only the placement estimate sees, and
 # on the second round of top-route-22 one such net came out at 46 fF from a

@@ -369,11 +369,11 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-# Give the last round's new cells a free site on each side, so that their
-# pins keep access points among the old routes
-if {$removal ne ""} {
-  set_placement_padding -global -left 1 -right 1
-}
+# Give the new cells a free site on each side, so that their pins keep
+# access points among the old routes. Without it the first round of
+# trial-11 left 138 markers, 92 of them on its new nets, that three
+# retries over up to 13,460 nets did not move.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 foreach inst $held_cells {

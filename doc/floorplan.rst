@@ -634,7 +634,13 @@ whose loads have under 50 ps of setup slack gets no repeater: where both
 halves of the route detour, the repeater adds its delay and saves little
 of the wire's, and one took a lane result path from -69.4 ps to -199.4 ps
 (fix-trial-2). It repairs with margins of 10% for slew and 5 ps for setup
-and hold, and legalizes only the new and resized cells.
+and hold, and legalizes only the new and resized cells, each with a free
+site on either side. Without that site the first round of trial-11 left
+138 markers, 92 of them on its new nets, which three retries over up to
+13,460 nets did not move. While the tool's slew repair runs, the stage
+holds the strong drivers and the nets into them, since the tool stops
+with RSZ-3006 where it would buffer a net ahead of a held load
+(trial-11).
 
 A lane output has the slew limit of the lane's view, 160 ps, at its pin.
 The stage puts a BUFx12f at each lane output that its net leaves over

@@ -58,20 +58,6 @@ set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 3
 set hold_margin 8
 set hold_buffer_percent 60
 set sram_leaf_reach 40
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-
-# Delay that an SRAM's clock buffer adds at SS, in ps, which the choice of
-# its net makes up for. Buffered on its old leaf, the row stage's low SRAM
-# came 9.3 ps later on the tree stage's estimate.
-set sram_buffer_delay 10
-
-# Estimated clock pin slew at SS over which a flop gets a local buffer, in
-# ps. Each of the 22 flop clock pins over the 60 ps limit at TT after
-# routing read 72 ps or more at SS on the tree stage's estimate
-# (signoff-top-13 and its tree stage). The key feeder's branch registers,
-# 60 um from their leaf buffers, read 57 ps at SS here and 56.9 ps at TT
-# routed, so the limit leaves them a margin.
-set clock_sink_slew 50
 set lane_branch_buffer BUFx16f_ASAP7_75t_L
 set lane_pin_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L

@@ -767,6 +767,33 @@ the extracted wires.
      - n/a
      - n/a
      - 21 of 21 steps pass in 22.9 minutes
+   * - trial-11
+     - attn_top
+     - make THREADS=6 final-top on a clean clone of commit b6c4b2f (each SRAM clock pin buffered by a BUFx8 on the latest tree net within 40 um that is not later than the registers' mean, and a local BUFx4 at each flop clock pin over 50 ps at SS on the tree stage's estimate), whose build folder took clean-7's stages by copy; the settings change ran the top again from its floorplan; stopped by hand in 8_1_fix
+     - +0.1 (groute)
+     - 0.0
+     - -25.3 (groute, repaired after routing)
+     - 0
+     - 138 markers
+     - tree stage: 18 SRAM clock buffers and 8 slew buffers for 27 pins; flat estimate 547.4 to 596.0 ps at SS before the slew buffers (613.0 ps when the SRAMs took the leaf nearest the mean, 609.7 ps without buffers), latest top sink 599.8 ps after them, no flop clock pin over 40 ps at TT on the estimate (the same estimate read the 22 pins that failed in signoff-top-13 at 72 ps or more at SS); detailed route clean; 8_1_fix stopped with RSZ-3006 in repair_design on a net into a held repeater, and with the nets into held drivers held (commit 751e4e0) it added 546 cells, stopped once at DRT-1231 on u_key_feeder/lane_key_data[363]/D and left 138 markers (92 on its new nets) over three retries of up to 13,460 nets
+   * - clean-8
+     - both
+     - make -k -j2 THREADS=8 SIGNOFF_FLAGS=--record signoff on a clean clone of commit b6c4b2f with a fresh build folder, pulled to 751e4e0 before the top's repair rounds; after the first round failed, pulled to 222472d (one free site a side for the new cells of both rounds) and the top run again with make THREADS=8 final-top; stopped by hand in 8_1_fix
+     - +0.1 (groute)
+     - 0.0
+     - -25.3 (groute, repaired after routing)
+     - 0
+     - 145 markers
+     - lane byte-identical to lane-route-4 again (final database, GDS, netlist and views) in 55 minutes; its sign-off (signoff-lane-12) OPEN on equiv and rtl only, 25 passed; the top came out as trial-11's at 8 threads, with the same 138 markers at 751e4e0; at 222472d the first round left 145 markers (78 shorts, 27 end-of-line keep-outs, 24 cut spacings, 14 metal spacings) over two retries of up to 9,865 nets, in the leaf bands beside the lanes' pin edges (y 145 to 151 um and 295 to 299 um) and in the tier channel; the change was reverted in commit 88b8503
+   * - route-probe-1
+     - attn_top
+     - the first repair round of clean-8 (commit 751e4e0) written before its detailed route, its 546 new cells legalized again with one and with two free sites a side, then routed in detail, 7 threads each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 150 and 163 violations
+     - both stopped at DRT-1231 on u_key_feeder/lane_key_data[363]/D after the first iteration, as the stage did; a new hold buffer stands in the row above that pin; the new cells at the markers are mostly hold buffers on scan inputs of the key feeder's lane registers and the fill unit's held registers, in chains of two, among packed registers and the tree stage's hold buffers, so the padding of the new cells does not reach the cause
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

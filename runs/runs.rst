@@ -794,6 +794,15 @@ the extracted wires.
      - n/a
      - 150 and 163 violations
      - both stopped at DRT-1231 on u_key_feeder/lane_key_data[363]/D after the first iteration, as the stage did; a new hold buffer stands in the row above that pin; the new cells at the markers are mostly hold buffers on scan inputs of the key feeder's lane registers and the fill unit's held registers, in chains of two, among packed registers and the tree stage's hold buffers, so the padding of the new cells does not reach the cause
+   * - handoff-15
+     - both
+     - make THREADS=8 handoff and make THREADS=8 check-handoff on clean-7's top and lane, with the sign-off files of signoff-top-13 and signoff-lane-11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20 of 20 parts pass (LEF and GDS of both levels, Liberty of both at SS and FF, largest difference 0.001 ps against 2.0 ps, SDCs of both modes, netlists linked with the views); top outline 480.114 x 444.960 um with 763 pins and 252 bump sites on the M9 straps; each of the five faults (a moved LEF pin, a setup arc 10 ps later, an input delay 20 ps later, an unknown cell, a missing GDS) fails the check
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

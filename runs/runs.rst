@@ -794,6 +794,15 @@ the extracted wires.
      - n/a
      - 150 and 163 violations
      - both stopped at DRT-1231 on u_key_feeder/lane_key_data[363]/D after the first iteration, as the stage did; a new hold buffer stands in the row above that pin; the new cells at the markers are mostly hold buffers on scan inputs of the key feeder's lane registers and the fill unit's held registers, in chains of two, among packed registers and the tree stage's hold buffers, so the padding of the new cells does not reach the cause
+   * - route-probe-2
+     - attn_top
+     - the same database as route-probe-1 with the round's 189 new hold buffers on scan inputs and their chains taken out, then routed in detail, 6 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 129 violations
+     - stopped at DRT-1231 on the same pin after the first iteration, with no new cell left beside it, so neither the hold buffers nor their placement explain the stop; the cause is not found
    * - handoff-15
      - both
      - make THREADS=8 handoff and make THREADS=8 check-handoff on clean-7's top and lane, with the sign-off files of signoff-top-13 and signoff-lane-11

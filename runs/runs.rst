@@ -803,6 +803,15 @@ the extracted wires.
      - n/a
      - 129 violations
      - stopped at DRT-1231 on the same pin after the first iteration, with no new cell left beside it, so neither the hold buffers nor their placement explain the stop; the cause is not found
+   * - route-probe-3
+     - attn_top
+     - clean-8's detailed route (8_droute.odb) routed in detail again with no change, 6 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean
+     - no pin without access and no violation, so the stop at lane_key_data[363]/D comes with the repair round's changes, though none is beside that pin in route-probe-2
    * - handoff-15
      - both
      - make THREADS=8 handoff and make THREADS=8 check-handoff on clean-7's top and lane, with the sign-off files of signoff-top-13 and signoff-lane-11

@@ -812,6 +812,15 @@ the extracted wires.
      - n/a
      - clean
      - no pin without access and no violation, so the stop at lane_key_data[363]/D comes with the repair round's changes, though none is beside that pin in route-probe-2
+   * - signoff-top-14
+     - attn_top
+     - signoff run -j 8 --record --out build/signoff-top-14 on clean-7's final top at commit d6d5516 (the flow of d793213, the clock slew at TT listed in signoff/pending), with signoff-lane-11's lane run beside it
+     - +8.3
+     - 0.0
+     - +1.6 at FF
+     - n/a
+     - clean
+     - SIGNOFF OPEN: 26 checks pass; open are clocks (the same 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps), levels and the die goal; every figure as in signoff-top-13, and runs/signoff.csv came out unchanged
    * - handoff-15
      - both
      - make THREADS=8 handoff and make THREADS=8 check-handoff on clean-7's top and lane, with the sign-off files of signoff-top-13 and signoff-lane-11

@@ -8,40 +8,37 @@ returns 64 BF16 outputs with an FP32 log-sum-exp. The block is hardened in two
 levels in ASAP7 at 900 MHz: the lane partition `attn_lane`, placed eight times,
 and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
-![Routed top of run top-route-23](runs/top_route23_small.png)
+![Routed top of run clean-6](runs/top_route_clean6.png)
 
 **Release 1.0** is commit 8e9b845, built by run release-1 with `make
 signoff` and `make handoff` from a clean checkout. The release notes are in
 `doc/release_notes.rst`. Since then the top's result collector and skid
 buffers changed (commits 46fff73 to ad04627, each with the report or review
-finding that calls for it), and the routed top is repaired in two rounds
-that route only the changed nets. The latest full runs are lane-route-4
-with signoff-lane-7, and top-route-23 (commit 648682e) with signoff-top-11
-and checks-16. `make signoff` from a clean clone (clean-1 to clean-4)
-built the lane byte-identical to lane-route-4 and gave its sign-off again
-(signoff-lane-9, commit f5cfd34), but the top's first repair round did not
-route on that clone's detailed route (see below). The table below gives
-the latest figure of each target with its run.
+finding that calls for it), the spine's channels were widened, and the
+routed top is repaired in two rounds that route only the changed nets. The
+latest full runs are clean-7 (commit d793213, whose flow the current
+sources keep) with signoff-top-13, signoff-top-14 and checks-17, and the
+lane of clean-5 and clean-8, byte-identical to lane-route-4, with
+signoff-lane-11 and signoff-lane-12. The table below gives the latest
+figure of each target with its run.
 
 The design is **not signed off**. Both levels are routed to GDS and
 `signoff run` gives **SIGNOFF OPEN** at both, with the open items listed in
 `signoff/pending`:
 
-- `attn_lane`: 25 checks pass in signoff-lane-9 (26 in signoff-lane-7,
-  where `lock` had no lock to read), setup (+7.2 ps) and hold (+1.3 ps)
-  among them. `equiv` and `rtl` stay open where sign-off meets the register copies
-  that the flow adds after placement. Both are listed as the tool's, and
-  `checks/register_copies.tcl` stands in.
-- `attn_top`: 26 checks pass (signoff-top-11), DRC, LVS, clocks,
-  static drop, setup (+8.5 ps at SS), hold (+3.2 ps at FF) and slew among
-  them. Open are `levels` (the lane is OPEN) and the die area goal. These are
-  unmet, not waived.
-- Own checks: register fanout, register copies, SLVT share and channels
-  pass (checks-16), and so do scan shift (scan-shift-6) and the four-state
-  reset (reset-x-6). The flat
-  clock misses its skew and its cap, flat timing misses in mode `func`,
-  the top's own region is far under 53% utilization and one lane
-  score-path stage is under 60%.
+- `attn_lane`: 25 checks pass in signoff-lane-12, setup (+7.2 ps) and hold
+  (+1.3 ps) among them. `equiv` and `rtl` stay open where sign-off meets
+  the register copies that the flow adds after placement. Both are listed
+  as the tool's, and `checks/register_copies.tcl` stands in.
+- `attn_top`: 26 checks pass (signoff-top-14), DRC, LVS, static drop,
+  setup (+8.3 ps at SS), hold (+1.6 ps at FF) and data slew among them.
+  Open are the clock slew at TT (22 pins over 60 ps), `levels` (the lane is
+  OPEN) and the die area goal. These are unmet, not waived.
+- Own checks (checks-17): register fanout, register copies, SLVT share and
+  channels pass, and so do scan shift (scan-shift-7) and the four-state
+  reset (reset-x-7). The flat clock misses its cap, flat timing misses in
+  mode `func`, the top's own region is far under 53% utilization and one
+  lane score-path stage is under 60%.
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -56,15 +53,15 @@ test, stated in its commit message.
 | Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | d793213, acd2a2e | signoff-top-13, signoff-lane-11 |
 | Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 8e9b845 | release-1 (passed again in signoff-lane-7) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ad04627 | function-20 (passed again in signoff-top-11) |
-| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | acd2a2e | signoff-lane-11 (clean-5, a clean clone) |
+| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | b6c4b2f | signoff-lane-12 (clean-8, a clean clone; signoff-lane-11 on clean-5 the same) |
 | Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | ad04627 | signoff-lane-7 |
 | Lane DRC and LVS | clean | clean | ad04627 | signoff-lane-7 |
 | Lane power on the workload | none stated | 23.6 mW at TT | ad04627 | signoff-lane-7 |
 | Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | d793213 | checks-17 |
 | Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | 8e9b845 | release-1 |
-| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; `clocks` fails on clock slew (22 pins); `levels` and the die area goal open | d793213 | signoff-top-13 (clean-7, a clean clone) |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; the clock slew at TT (22 pins), `levels` and the die area goal open | d793213, run at d6d5516 | signoff-top-14 (clean-7's top; signoff-top-13 FAIL before the clock slew was listed) |
 | Top setup and hold at SS and FF | no negative slack | +8.3 ps setup at SS, +1.6 ps hold at FF (met) | d793213 | signoff-top-13 |
-| Top slew | 320 ps data, 60 ps clock at TT | data pins met; 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps (missed) | d793213 | signoff-top-13 |
+| Top slew | 320 ps data, 60 ps clock at TT | data pins met; 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps (missed; one attempt reverted, trial-11 and clean-8) | d793213 | signoff-top-14 |
 | Top DRC and LVS | clean | clean (211,000 markers in rules that stock blocks break) | d793213 | signoff-top-13 |
 | Top static drop | at most 2.5% | 2.16% on VDD, 1.66% on VSS, each lane at its run's power | d793213 | signoff-top-13 |
 | Top power on the workload | none stated | 306.8 mW at TT | d793213 | signoff-top-13 |
@@ -82,7 +79,7 @@ test, stated in its commit message.
 | Top aspect ratio | at most 1.3 | 1.08 (480.1 x 445.0 um die) | dc536df | clean-6 |
 | SLVT share | at most 28% | 0% at both levels | d793213 | checks-17 |
 | Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | d793213 | checks-17 |
-| Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | 8e9b845 | release-1 |
+| Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | d793213 | handoff-15 (clean-7) |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -127,14 +124,21 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- Top clock slew: signoff-top-13 fails `clocks` on 22 of 5,889 clock pins
-  over the 60 ps limit at TT (worst 92.2 ps at u_key_feeder/lane_key_first[0]).
-  The worst pin's leaf net, clknet_leaf_29_clk_regs, is one BUFx16f driving
-  six loads spread over 65 by 75 um, among them the clock pins of
-  key_bank[2] and key_bank[6] in both SRAM tiers, which the tree stage hangs
-  on register leaves. The SRAM clock pins need leaves of their own or a
-  span limit, or the last repair round a clock slew repair on the
-  extraction.
+- Top clock slew: 22 of 5,889 clock pins are over the 60 ps limit at TT
+  (worst 92.2 ps at u_key_feeder/lane_key_first[0], signoff-top-13 and 14).
+  Nineteen sit on four register leaves that the tree stage also hangs SRAM
+  clock pins on, each of which loads 25 fF, and three row stage registers
+  sit 100 um from their leaf buffer. One attempt (commit b6c4b2f) gave each
+  SRAM clock pin a BUFx8 and each slow flop a local buffer in the tree
+  stage. Its estimate read no flop clock pin over 40 ps at TT and its
+  detailed route was clean, but the first repair round then left 138 to
+  150 markers in the leaf bands and the tier channel that no retry moved,
+  with or without more padding on the new cells (trial-11, clean-8,
+  route-probe-1). It was reverted, and the item is listed in
+  `signoff/pending`. Most new cells at the markers are hold buffers on scan
+  inputs inside packed register clusters, but with those taken out the
+  route still stopped at the same pin (route-probe-2), so the cause of the
+  stuck markers is not found yet.
 - Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
   78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the
   latest sink at SS comes at 609.7 ps against the 595 ps cap. Balancing on
@@ -167,12 +171,12 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.
 
-The top built by `make final-top` on a clean clone of the latest sources
-(clean-7) routes clean through both repair rounds and meets setup by 8.3 ps
-at SS and hold by 1.6 ps at FF in sign-off (signoff-top-13). That run
-fails only on the clock slew above, besides the open `levels` and die
-goal. The own checks on it (checks-17) pass channels, SLVT share, register
+The top built by `make final-top` on a clean clone (clean-7, commit
+d793213, whose flow the current sources keep) routes clean through both
+repair rounds and meets setup by 8.3 ps at SS and hold by 1.6 ps at FF in
+sign-off (signoff-top-13, and signoff-top-14 with the clock slew listed).
+The own checks on it (checks-17) pass channels, SLVT share, register
 fanout and register copies, and miss utilization, score path, the flat
-clock cap and flat setup as listed above. The lane of that build is
-byte-identical to lane-route-4, and its sign-off (signoff-lane-11) is OPEN
+clock cap and flat setup as listed above. The lane of clean-8 is
+byte-identical to lane-route-4, and its sign-off (signoff-lane-12) is OPEN
 only on the two tool rows.

@@ -439,7 +439,13 @@ The flow builds the trees as follows.
   the register tree with the SRAMs' and lanes' clock pins taken off it, since
   it would otherwise put them on a macro tree of their own.
 * Each SRAM is then hung on a leaf net of the register tree within 40 um of
-  its pin, the one whose arrival is nearest the registers' mean.
+  its pin, the one whose arrival is nearest the registers' mean. An SRAM
+  clock pin loads 25 fF, as much as 50 flops, and on clean-7's top 19 flop
+  clock pins on the four leaves that carry SRAMs are over the
+  specification's 60 ps slew at TT (signoff-top-13 and 14). A buffer at
+  each SRAM clock pin mended them on the tree stage's estimate, but the
+  first repair round of that top did not route (trial-11, clean-8), so
+  the flow keeps the leaves as they are.
 * The lanes are fed by a tree of their own from the port's buffer. A repeated
   trunk runs to the middle of the lanes' pins. From there the tree splits the
   pins in halves across their wider spread, west from east, then north row

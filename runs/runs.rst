@@ -812,6 +812,15 @@ the extracted wires.
      - n/a
      - clean
      - no pin without access and no violation, so the stop at lane_key_data[363]/D comes with the repair round's changes, though none is beside that pin in route-probe-2
+   * - route-probe-4
+     - attn_top
+     - the first repair round of commit 751e4e0 (the nets into held drivers held during repair_design) on clean-7's detailed route, 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean
+     - 780 cells added and 1,493 nets changed (1,496 in clean-7), routed clean in three iterations with no stop or retry, so holding those nets is not what left trial-11's and clean-8's markers
    * - signoff-top-14
      - attn_top
      - signoff run -j 8 --record --out build/signoff-top-14 on clean-7's final top at commit d6d5516 (the flow of d793213, the clock slew at TT listed in signoff/pending), with signoff-lane-11's lane run beside it

@@ -821,6 +821,15 @@ the extracted wires.
      - n/a
      - clean
      - 780 cells added and 1,493 nets changed (1,496 in clean-7), routed clean in three iterations with no stop or retry, so holding those nets is not what left trial-11's and clean-8's markers
+   * - trial-12
+     - attn_top
+     - make THREADS=8 final-top in clean-8's clone (commit 222472d) with the slew repair of the tree stage turned off (clock_sink_slew 1000 in the settings, not committed), so that only the SRAM clock pins get their buffers
+     - +1.6 (groute)
+     - 0.0
+     - -30.7 (groute, repaired after routing)
+     - 0
+     - clean (8_1_fix)
+     - tree stage flat estimate 547.4 to 596.0 ps at SS, as trial-11; the first repair round added 831 cells and routed clean in four iterations with no stop or retry, where trial-11 and clean-8, which also had the eight local buffers on the key feeder's holding and branch registers and the row stage's root_word registers, left 138 to 150 markers; so those buffers, not the SRAM clock buffers, stopped the route
    * - signoff-top-14
      - attn_top
      - signoff run -j 8 --record --out build/signoff-top-14 on clean-7's final top at commit d6d5516 (the flow of d793213, the clock slew at TT listed in signoff/pending), with signoff-lane-11's lane run beside it

@@ -135,10 +135,12 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   150 markers in the leaf bands and the tier channel that no retry moved,
   with or without more padding on the new cells (trial-11, clean-8,
   route-probe-1). It was reverted, and the item is listed in
-  `signoff/pending`. Most new cells at the markers are hold buffers on scan
-  inputs inside packed register clusters, but with those taken out the
-  route still stopped at the same pin (route-probe-2), so the cause of the
-  stuck markers is not found yet.
+  `signoff/pending`. With the SRAM clock buffers alone and no local
+  buffers on slow flops, the first repair round routed clean (trial-12), so
+  the eight local buffers on the key feeder's and row stage's registers
+  stopped the route. The SRAM buffers mend 19 of the 22 pins on the tree
+  stage's estimate, and the three row stage registers still need a fix of
+  their own.
 - Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
   78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the
   latest sink at SS comes at 609.7 ps against the 595 ps cap. Balancing on

@@ -802,7 +802,7 @@ the extracted wires.
      - n/a
      - n/a
      - 129 violations
-     - stopped at DRT-1231 on the same pin after the first iteration, with no new cell left beside it, so neither the hold buffers nor their placement explain the stop; the cause is not found
+     - stopped at DRT-1231 on the same pin after the first iteration, with no new cell left beside it, so neither the hold buffers nor their placement explain the stop (trial-12 found the cause)
    * - route-probe-3
      - attn_top
      - clean-8's detailed route (8_droute.odb) routed in detail again with no change, 6 threads

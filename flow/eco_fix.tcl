@@ -284,12 +284,20 @@ puts "eco_fix: [dict size $slow_by_net] slow data nets, $repeaters repeaters, [l
 # left to the tool.
 set hold_delays 0
 if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
+
+  # Collect the loads before the first insertion, which leaves the paths
+  # found before it stale: reading the third path after two insertions
+  # aborted OpenSTA (trial-12)
+  set loads {}
   foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
     set load [get_property $path endpoint]
     set setup_slack [get_property $load slack_max]
     if {![string is double -strict $setup_slack] || $setup_slack < 30.0} {
       continue
     }
+    lappend loads $load
+  }
+  foreach load $loads {
     lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
     insert_buffer -net [get_nets -of_objects $load] -load_pins [list $load] -buffer_cell BUFx2_ASAP7_75t_R \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

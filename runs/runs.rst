@@ -839,6 +839,15 @@ the extracted wires.
      - n/a
      - clean
      - SIGNOFF OPEN: 26 checks pass; open are clocks (the same 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps), levels and the die goal; every figure as in signoff-top-13, and runs/signoff.csv came out unchanged
+   * - fix-probe-1
+     - attn_top
+     - the last repair round (8_2_fix) of clean-7 run again with the hold loads collected before the first insertion (commit after 0205d91), 7 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean
+     - 1 hold miss delayed, 8 cells added, routed clean with no stop or retry; the database came out byte-identical to clean-7's 8_2_fix.odb
    * - handoff-15
      - both
      - make THREADS=8 handoff and make THREADS=8 check-handoff on clean-7's top and lane, with the sign-off files of signoff-top-13 and signoff-lane-11

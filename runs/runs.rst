@@ -841,7 +841,7 @@ the extracted wires.
      - SIGNOFF OPEN: 26 checks pass; open are clocks (the same 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps), levels and the die goal; every figure as in signoff-top-13, and runs/signoff.csv came out unchanged
    * - fix-probe-1
      - attn_top
-     - the last repair round (8_2_fix) of clean-7 run again with the hold loads collected before the first insertion (commit after 0205d91), 7 threads
+     - the last repair round (8_2_fix) of clean-7 run again with the hold loads collected before the first insertion (commit 45f02a0), 7 threads
      - n/a
      - n/a
      - n/a

@@ -829,7 +829,7 @@ the extracted wires.
      - -30.7 (groute, repaired after routing)
      - 0
      - clean (8_1_fix)
-     - tree stage flat estimate 547.4 to 596.0 ps at SS, as trial-11; the first repair round added 831 cells and routed clean in four iterations with no stop or retry, where trial-11 and clean-8, which also had the eight local buffers on the key feeder's holding and branch registers and the row stage's root_word registers, left 138 to 150 markers; so those buffers, not the SRAM clock buffers, stopped the route; its last round then aborted in OpenSTA while delaying hold loads (fixed in commit 45f02a0), and the top was run again from 8_1_fix with that fix
+     - tree stage flat estimate 547.4 to 596.0 ps at SS, as trial-11; the first repair round added 831 cells and routed clean in four iterations with no stop or retry, where trial-11 and clean-8, which also had the eight local buffers on the key feeder's holding and branch registers and the row stage's root_word registers, left 138 to 150 markers; so those buffers, not the SRAM clock buffers, stopped the route; its last round then aborted in OpenSTA while delaying hold loads (fixed in commit 45f02a0), and the top was run again from 8_1_fix with that fix: both rounds routed clean with no stop or retry, the final report reads +9.8 ps setup at SS and +1.6 ps hold at FF, and on the flow's extraction at TT 3 flop clock pins stay over 60 ps (root_word[2] at 88.5 ps, root_word[0] at 66.7 ps, the key feeder's branch_data[50] at 60.2 ps) against signoff-top-13's 22; not signed off
    * - signoff-top-14
      - attn_top
      - signoff run -j 8 --record --out build/signoff-top-14 on clean-7's final top at commit d6d5516 (the flow of d793213, the clock slew at TT listed in signoff/pending), with signoff-lane-11's lane run beside it

@@ -138,9 +138,11 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   `signoff/pending`. With the SRAM clock buffers alone and no local
   buffers on slow flops, the first repair round routed clean (trial-12), so
   the eight local buffers on the key feeder's and row stage's registers
-  stopped the route. The SRAM buffers mend 19 of the 22 pins on the tree
-  stage's estimate, and the three row stage registers still need a fix of
-  their own.
+  stopped the route. That top routed clean through both rounds, and on the
+  flow's extraction at TT only 3 flop clock pins stayed over 60 ps, two
+  row stage registers (88.5 ps at most) and one key feeder register
+  (60.2 ps). It is not signed off, and the change is not in the current
+  sources yet.
 - Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
   78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the
   latest sink at SS comes at 609.7 ps against the 595 ps cap. Balancing on

@@ -63,6 +63,17 @@ module attn_top (
     .rst_sync_n (cfg_reset_n)
   );
 
+  // Tell the register port when the compute domain is out of reset. The
+  // output falls with rst_n, so that no acknowledge leaves during a reset.
+  wire compute_ready;
+
+  reset_sync u_compute_reset_sync (
+    .clk        (cfg_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (compute_ready)
+  );
+
   // Distribute the lane reset through registers
   reg       lane_reset_root;
   reg [7:0] lane_reset_leaf;
@@ -119,6 +130,7 @@ module attn_top (
     .rst_n          (reset_n),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_reset_n),
+    .compute_ready  (compute_ready),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -139,6 +151,7 @@ module attn_top (
   wire                  req_valid_out;
   wire                  request_issued;
   wire                  request_sent;
+  wire                  request_hold;
   wire                  release_valid;
   wire [2:0]            release_slot;
   wire                  key_valid;
@@ -173,6 +186,7 @@ module attn_top (
     .req_data           (req_data),
     .request_issued     (request_issued),
     .request_sent       (request_sent),
+    .request_hold       (request_hold),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .key_valid          (key_valid),
@@ -214,6 +228,7 @@ module attn_top (
     .fill_data          (fill_data),
     .request_issued     (request_issued),
     .request_sent       (request_sent),
+    .request_hold       (request_hold),
     .context_start      (context_start),
     .release_valid      (release_valid),
     .release_slot       (release_slot),

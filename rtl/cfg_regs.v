@@ -7,6 +7,7 @@ module cfg_regs (
   input  wire        rst_n,
   input  wire        cfg_clk,
   input  wire        cfg_rst_n,
+  input  wire        compute_ready,
 
   input  wire        cfg_req,
   input  wire        cfg_write,
@@ -58,7 +59,11 @@ module cfg_regs (
     port_wdata <= cfg_wdata;
   end
 
-  // Run the host side of the handshake
+  // Run the host side of the handshake. The request level falls when the
+  // access is acknowledged, so that a compute reset after the acknowledge
+  // cannot repeat it, and cfg_ack then holds until cfg_req falls.
+  wire accept = request_level & ack_synced & compute_ready;
+
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       port_req <= 1'b0;
@@ -66,24 +71,33 @@ module cfg_regs (
       ack_out <= 1'b0;
     end else begin
       port_req <= cfg_req;
-      ack_out <= ack_synced & (ack_out | request_level);
-      if (!port_req)
+      if (!port_req) begin
         request_level <= 1'b0;
-      else if (!ack_synced)
+        if (!ack_synced)
+          ack_out <= 1'b0;
+      end else if (accept) begin
+        request_level <= 1'b0;
+        ack_out <= 1'b1;
+      end else if (!ack_out & !ack_synced) begin
         request_level <= 1'b1;
+      end
     end
   end
 
   // Capture read data as the acknowledge rises
   always @(posedge cfg_clk) begin
-    if (ack_synced & request_level & ~ack_out)
+    if (accept)
       rdata_out <= read_value;
   end
 
-  // Synchronize the acknowledge into cfg_clk
+  // Synchronize the acknowledge into cfg_clk. The compute reset empties the
+  // synchronizer, since an acknowledge already in it belongs to an access
+  // that the reset undoes.
+  wire ack_sync_rst_n = cfg_rst_n & compute_ready;
+
   sync_2ff u_ack_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
+    .rst_n    (ack_sync_rst_n),
     .data_in  (ack_level),
     .data_out (ack_synced)
   );

@@ -11,6 +11,7 @@ module kv_fill (
 
   input  wire           request_issued,
   input  wire           request_sent,
+  output wire           request_hold,
   input  wire           context_start,
   input  wire           release_valid,
   input  wire [2:0]     release_slot,
@@ -96,6 +97,12 @@ module kv_fill (
   wire keep = (discard == 5'd0);
   wire write_beat = beat_valid & keep;
   wire [4:0] outstanding_next = outstanding + {4'd0, request_issued} - {4'd0, chunk_done};
+
+  // Hold new requests while 31 chunks are outstanding. Starts that follow
+  // each other quickly leave the chunks of earlier contexts owed, and the
+  // hold keeps the chunk counts within 5 bits and the owed beats within
+  // 12 bits (31 x 128 = 3,968) for any number of starts.
+  assign request_hold = &outstanding;
 
   always @(posedge clk) begin
     if (!rst_n) begin

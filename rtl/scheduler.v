@@ -22,6 +22,7 @@ module scheduler #(
   output wire [31:0]           req_data,
   output wire                  request_issued,
   output wire                  request_sent,
+  input  wire                  request_hold,
   output reg                   release_valid,
   output reg  [2:0]            release_slot,
 
@@ -185,7 +186,7 @@ module scheduler #(
   end
 
   // Request chunks in stream order
-  wire issue = (requests_due != 4'd0) & request_ready & ~context_start;
+  wire issue = (requests_due != 4'd0) & request_ready & ~context_start & ~request_hold;
   wire request_wraps = ({1'b0, request_chunk} + 12'd1 == context_chunks);
   wire [3:0] initial_requests = ring_mode ? 4'd8 : context_chunks[3:0];
 

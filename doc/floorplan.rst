@@ -438,14 +438,14 @@ The flow builds the trees as follows.
 * At the top, a BUFx24 stands right at the clock port. The tree builder makes
   the register tree with the SRAMs' and lanes' clock pins taken off it, since
   it would otherwise put them on a macro tree of their own.
-* Each SRAM is then hung on a leaf net of the register tree within 40 um of
-  its pin, the one whose arrival is nearest the registers' mean. An SRAM
-  clock pin loads 25 fF, as much as 50 flops, and on clean-7's top 19 flop
-  clock pins on the four leaves that carry SRAMs are over the
-  specification's 60 ps slew at TT (signoff-top-13 and 14). A buffer at
-  each SRAM clock pin mended them on the tree stage's estimate, but the
-  first repair round of that top did not route (trial-11, clean-8), so
-  the flow keeps the leaves as they are.
+* Each SRAM clock pin then gets a BUFx8 of its own at the pin, hung on a net
+  of the register tree that passes within 40 um of the pin. Of those nets
+  the flow takes the latest whose arrival, with the buffer's 10 ps, is not
+  after the registers' mean, since the balancing below can delay an early
+  SRAM but not bring a late one forward. An SRAM clock pin loads 25 fF, as
+  much as 50 flops. Hung on the leaves without a buffer, the SRAMs took 19
+  flop clock pins on their leaves over the specification's 60 ps slew at TT
+  (signoff-top-13).
 * The lanes are fed by a tree of their own from the port's buffer. A repeated
   trunk runs to the middle of the lanes' pins. From there the tree splits the
   pins in halves across their wider spread, west from east, then north row
@@ -467,6 +467,11 @@ The flow builds the trees as follows.
   share a buffer, and each SRAM gets a buffer at its own pin.
   The stage prints the arrivals before and after as lines that begin with
   ``clock:``.
+* Last, each flop clock pin whose estimated slew at SS is over 65 ps gets a
+  BUFx4 of its own, shared by the slow pins of its net within 8 um. The
+  tree builder left three row stage registers 100 um from their leaf
+  buffer, at 72 ps routed at TT. The estimate at SS read every pin over
+  60 ps at TT after routing at 72 ps or more.
 * The clock stage's placement estimate put the routed sinks up to 41 ps
   early and 27 ps late (top-route-14 at detailed route). The repair stages
   after routing keep the tree as it is.
@@ -628,7 +633,13 @@ whose loads have under 50 ps of setup slack gets no repeater: where both
 halves of the route detour, the repeater adds its delay and saves little
 of the wire's, and one took a lane result path from -69.4 ps to -199.4 ps
 (fix-trial-2). It repairs with margins of 10% for slew and 5 ps for setup
-and hold, and legalizes only the new and resized cells.
+and hold, and legalizes only the new and resized cells, each with a free
+site on either side. Without that site the first round of trial-11 left
+138 markers, 92 of them on its new nets, which three retries over up to
+13,460 nets did not move. While the tool's slew repair runs, the stage
+holds the strong drivers and the nets into them, since the tool stops
+with RSZ-3006 where it would buffer a net ahead of a held load
+(trial-11).
 
 A lane output has the slew limit of the lane's view, 160 ps, at its pin.
 The stage puts a BUFx12f at each lane output that its net leaves over

@@ -58,6 +58,22 @@ set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 3
 set hold_margin 8
 set hold_buffer_percent 60
 set sram_leaf_reach 40
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Delay that an SRAM's clock buffer adds at SS, in ps, which the choice of
+# its net makes up for. Buffered on its old leaf, the row stage's low SRAM
+# came 9.3 ps later on the tree stage's estimate.
+set sram_buffer_delay 10
+
+# Estimated clock pin slew at SS over which a flop gets a local buffer, in
+# ps. Each of the 22 flop clock pins over the 60 ps limit at TT after
+# routing read 72 ps or more at SS on the tree stage's estimate
+# (signoff-top-13 and its tree stage). The SRAM clock buffers mend 19 of
+# them, and the limit then takes only the row stage registers that sit
+# 100 um from their leaf buffer. At 50 ps the key feeder's branch registers
+# got local buffers too, and the first repair round did not route
+# (trial-11).
+set clock_sink_slew 65
 set lane_branch_buffer BUFx16f_ASAP7_75t_L
 set lane_pin_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L

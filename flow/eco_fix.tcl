@@ -307,8 +307,27 @@ if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} {
 }
 puts "eco_fix: $hold_delays hold misses delayed at their loads"
 
-# Repair slew, setup and hold
+# Repair slew, setup and hold. The tool's slew repair stops with RSZ-3006
+# when it tries to buffer a net ahead of a load that is held, as a strong
+# driver's input is (trial-11), so the nets into the strong drivers are held
+# too while it runs.
+set held_nets [dict create]
+foreach name $strong_drivers {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set held_nets [get_full_name $net] $net
+    }
+  }
+}
+dict for {name net} $held_nets {
+  set_dont_touch $net
+}
 repair_design -slew_margin 10 -cap_margin 10
+dict for {name net} $held_nets {
+  unset_dont_touch $net
+}
+puts "eco_fix: [dict size $held_nets] nets into strong drivers held during the slew repair"
 # The last round keeps every buffer (ECO_KEEP_BUFFERS). A removed buffer
 # joins two routed nets into one that only the placement estimate sees, and
 # on the second round of top-route-22 one such net came out at 46 fF from a
@@ -358,11 +377,11 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-# Give the last round's new cells a free site on each side, so that their
-# pins keep access points among the old routes
-if {$removal ne ""} {
-  set_placement_padding -global -left 1 -right 1
-}
+# Give the new cells a free site on each side, so that their pins keep
+# access points among the old routes. Without it the first round of
+# trial-11 left 138 markers, 92 of them on its new nets, that three
+# retries over up to 13,460 nets did not move.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 foreach inst $held_cells {

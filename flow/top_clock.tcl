@@ -38,10 +38,17 @@ proc driver_location {net} {
   return {}
 }
 
-# Connect each SRAM clock pin to a leaf net of its register tree: of the
-# leaves within reach of the pin, the one whose clock arrives nearest the
-# registers' mean, so that the SRAM is clocked with the registers around it
+# Connect each SRAM clock pin to a net of its register tree through a
+# buffer of its own at the pin: of the tree's nets that pass within reach of
+# the pin, the latest whose clock, with the buffer's delay, arrives no later
+# than the registers' mean. The balancing below delays an early SRAM to the
+# lanes' window but cannot bring a late one forward. Nets above the leaves
+# count too, since the leaf nearest the row stage's SRAMs clocked them 42 ps
+# after the mean. An SRAM clock pin loads 25 fF, as much as 50 flops. Hung
+# on the leaves directly, they took 22 flop clock pins on their leaves over
+# the 60 ps slew limit at TT (signoff-top-13).
 proc hang_srams_on_leaves {pins reach} {
+  global sram_clock_buffer sram_buffer_delay
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -51,19 +58,27 @@ proc hang_srams_on_leaves {pins reach} {
     lassign [$iterm getAvgXY] - pin_x pin_y
     set candidates {}
     foreach net [tree_nets [$block findNet $root_name]] {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} {
-          continue
+
+      # Measure from the net's nearest pin, and keep nets that feed
+      # registers or buffers
+      set distance 1e18
+      set feeds 0
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] - x y
+        set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+        set master [[$other getInst] getMaster]
+        if {[$other isInputSignal] && ![$master isBlock] && ([$master isSequential] || [string match BUF* [$master getName]])} {
+          set feeds 1
         }
-        lassign [driver_location $net] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set arrival [leaf_arrival $net]
-        lappend candidates [list $net $distance [expr {abs($arrival - $mean)}] $arrival]
-        break
       }
+      if {!$feeds} {
+        continue
+      }
+      set arrival [leaf_arrival $net]
+      lappend candidates [list $net $distance [expr {abs($arrival + $sram_buffer_delay - $mean)}] $arrival]
     }
     if {![llength $candidates]} {
-      utl::error FLW 20 "no leaf net below $root_name for [[$iterm getInst] getName]"
+      utl::error FLW 20 "no tree net below $root_name for [[$iterm getInst] getName]"
     }
     set near {}
     foreach candidate $candidates {
@@ -71,14 +86,25 @@ proc hang_srams_on_leaves {pins reach} {
         lappend near $candidate
       }
     }
-    if {[llength $near]} {
+    set early {}
+    foreach candidate $near {
+      if {[lindex $candidate 3] + $sram_buffer_delay <= $mean} {
+        lappend early $candidate
+      }
+    }
+    if {[llength $early]} {
+      set best [lindex [lsort -real -index 3 $early] end]
+    } elseif {[llength $near]} {
       set best [lindex [lsort -real -index 2 $near] 0]
     } else {
       set best [lindex [lsort -real -index 1 $candidates] 0]
     }
     lassign $best net distance - arrival
-    $iterm connect $net
-    puts [format "clock: %s/clk on %s, %.1f um from its driver, %.1f ps against a mean of %.1f ps" \
+
+    # Buffer the pin from the chosen net
+    set sram_net [clock_buffer $sram_clock_buffer sram_clock_[[$iterm getInst] getId] $net $pin_x $pin_y]
+    $iterm connect $sram_net
+    puts [format "clock: %s/clk buffered from %s, %.1f um from the net, %.1f ps against a mean of %.1f ps" \
       [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $distance] $arrival $mean]
   }
 }
@@ -263,6 +289,44 @@ proc sink_arrivals {} {
   return $found
 }
 
+# Give the flop clock pins whose estimated slew at the first corner is over
+# a limit a buffer of their own, shared by the pins of their net within the
+# delay radius. The tree builder left three row stage registers 100 um from
+# their leaf buffer, at 72 ps against the 60 ps limit at TT (signoff-top-13).
+proc repair_clock_slew {limit} {
+  global clock_delay_buffer clock_delay_radius
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Collect the slow pins by net
+  set slow {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell eq "attn_lane" || [string match fakeram* $cell]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    dict lappend slow [$iterm getNet] [list $iterm $x $y]
+    puts [format "clock: %s at %.1f ps on %s" [get_full_name $pin] $slew [[$iterm getNet] getName]]
+  }
+
+  # Buffer each group of nearby slow pins
+  set count 0
+  dict for {net places} $slow {
+    foreach group [near_groups $places [ord::microns_to_dbu $clock_delay_radius]] {
+      delay_loads $net [lmap entry $group {lindex $entry 0}] $clock_delay_buffer clock_slew_$count
+      incr count
+    }
+  }
+  puts "clock: $count buffers for clock pins over $limit ps"
+}
+
 # Late clock arrival in ps at the lanes' clock pins
 proc lane_pin_arrivals {pins} {
   set_propagated_clock [all_clocks]
@@ -424,12 +488,15 @@ proc balance_to_lanes {lane_pins port_net_name} {
 }
 
 # Hang the SRAMs on the register tree, buffer the clock port, feed the lanes
-# ahead of the register tree and balance the top's sinks to the lanes
+# ahead of the register tree, balance the top's sinks to the lanes and
+# mend slow clock pins. The balancing's delay buffers split many slow
+# leaves, so the slew repair comes after it.
 proc build_top_clock_feeds {macro_pins} {
-  global sram_leaf_reach
+  global sram_leaf_reach clock_sink_slew
   hang_srams_on_leaves [dict get $macro_pins sram] $sram_leaf_reach
   set clock_net [buffer_clock_port clk]
   feed_lanes [dict get $macro_pins lane] $clock_net
   balance_to_lanes [dict get $macro_pins lane] $clock_net
+  repair_clock_slew $clock_sink_slew
   global_connect
 }

@@ -99,12 +99,12 @@ needs the output, and the block has its outputs valid by then.
      - M5
      - n/a
      - held low in ``func``
-   * - scan chains 0 to 27 (lanes 0, 1, 4 and 5), in and out
+   * - scan chains 0 to 13 and 28 to 41 (lanes 0, 1, 4 and 5), in and out
      - west
      - M4
      - ``clk``
      - 444 ps in ``func``, 3 ns in ``shift``
-   * - scan chains 28 to 55 (lanes 2, 3, 6 and 7), in and out
+   * - scan chains 14 to 27 and 42 to 55 (lanes 2, 3, 6 and 7), in and out
      - east
      - M4
      - ``clk``
@@ -238,16 +238,17 @@ Resets
      - After release
    * - ``rst_n``
      - 4 ``cfg_clk`` cycles (16 ns, 15 ``clk`` cycles)
-     - each streaming port accepts its first transfer in the third ``clk`` cycle
+     - a streaming port's ready or valid can first rise at the third rising ``clk`` edge after release, so its first transfer moves on the fourth edge
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles (16 ns)
-     - the register port accepts its first access in the third ``cfg_clk`` cycle
+     - ``cfg_req`` is first sampled at the third rising ``cfg_clk`` edge after release
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. While ``rst_n`` is low,
 ``fill_ready``, ``row_ready``, ``res_valid`` and ``req_valid`` are low,
 falling with the reset and not at a clock edge. Share ``rst_n`` with the DMA,
-the row source and the result sink, which drop their transfers on it. In
+the row source and the result sink, which drop their transfers on it. The
+host is reset by ``cfg_rst_n`` too and lowers ``cfg_req`` while it is low. In
 ``test_mode`` the raw resets reach the registers, so the tester times them
 like any other input.
 

@@ -20,9 +20,10 @@ Port           Direction    Description
 Each reset must be held low for at least 4 ``cfg_clk`` cycles (16 ns). While
 ``rst_n`` is low, ``fill_ready``, ``row_ready``, ``res_valid`` and
 ``req_valid`` are low, falling with the reset and not at a clock edge. While
-``cfg_rst_n`` is low, ``cfg_ack`` is low. A port accepts its first transfer in
-the third cycle of its clock after release, when the reset synchronizer has
-released the port registers.
+``cfg_rst_n`` is low, ``cfg_ack`` is low. A port's ready or valid can first
+rise at the third rising edge of its clock after release, so its first
+transfer moves on the fourth edge. ``cfg_req`` is first sampled at the third
+rising ``cfg_clk`` edge after release.
 
 =========================  ===================================================
 Reset                      What it clears
@@ -31,10 +32,15 @@ Reset                      What it clears
                            The DMA, the row source and the result sink are
                            reset by the same pin and drop their transfers. A
                            register access in flight is performed after
-                           release and then acknowledged.
+                           release and then acknowledged. An access whose
+                           ``cfg_ack`` has risen is complete. ``rst_n`` does
+                           not repeat it, and ``cfg_ack`` stays high until
+                           ``cfg_req`` falls.
 ``cfg_rst_n`` alone        the register port handshake. An access in flight
                            may or may not be performed. ``cfg_ack`` stays low
                            until the compute domain has seen the request fall.
+                           The host is reset by ``cfg_rst_n`` too and lowers
+                           ``cfg_req`` while it is low.
 both                       everything above
 =========================  ===================================================
 
@@ -76,15 +82,17 @@ Beat         Content
 64 + d       dimension d of the chunk's 32 values (byte i = key i)
 ===========  ====================================================
 
-Fill never stalls for an SRAM conflict: ``fill_ready`` is low only in reset,
-while the skid buffer is full, and while no request is owed. Beats that arrive
-for requests made before a context start are accepted and discarded.
+Fill never stalls for an SRAM conflict. ``fill_ready`` is low only in reset,
+while the skid buffer is full, and while no request is owed, counting a
+request from the second rising ``clk`` edge after it is taken. Beats that
+arrive for requests made before a context start are accepted and discarded.
 
 Row input
 ~~~~~~~~~
 
-A row is five beats: one descriptor and four query beats. ``row_ready`` is low
-while all 16 staging slots are taken.
+A row is five beats: one descriptor and four query beats. Once all 16 staging
+slots are taken, the port still takes the first two beats of the next row into
+its skid buffer, and ``row_ready`` then stays low until a slot is free.
 
 =========  ===========  ====================================================
 Beat       Bits         Content
@@ -158,9 +166,9 @@ Port                   Direction  Description
 An access is four-phase on ``cfg_clk``. The host sets ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds them all
 until ``cfg_ack`` rises. ``cfg_ack`` rises once the access is done in the
-compute domain. The host then lowers ``cfg_req``, and ``cfg_ack`` falls after
-the compute domain has seen it fall. The next access starts once ``cfg_ack``
-is low.
+compute domain. The host then lowers ``cfg_req``, and ``cfg_ack`` falls at
+the second rising ``cfg_clk`` edge after that at the earliest. The next access
+starts once ``cfg_ack`` is low.
 
 Register map
 ~~~~~~~~~~~~
@@ -178,8 +186,9 @@ Address  Name            Access  Content
 0x0C     ``STATUS``      RW      [0] busy (RO): a row is loaded into a lane
                                  or active, or a result is waiting;
                                  [1] refused (sticky, write 1 to clear);
-                                 [2] ring ready: the context's first chunk is
-                                 filled
+                                 [2] ring ready: set once the context's
+                                 chunk 0 is filled, and kept until the next
+                                 context start or reset
 0x10     ``CONFIG``      RO      [7:0] LANE_WIDTH, [15:8] lanes (8),
                                  [23:16] VALUE_OFFSET
 0x14     ``RESULTS``     RO      results sent since reset, modulo 2^32

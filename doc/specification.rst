@@ -226,8 +226,9 @@ the order 0, 1, ..., C - 1, 0, 1, ..., and slot ``n mod 8`` holds the n-th
 chunk of that order. When C is 8 or less, every chunk stays resident. When C is
 above 8, a slot is released after the value pass of its last block has ended
 and is refilled with the chunk eight ahead in the order, which is requested on
-the chunk request port at once. Chunks return on the fill port in request
-order.
+the chunk request port at once. A request waits only while 31 requested
+chunks, those of earlier contexts included, are not yet delivered. Chunks
+return on the fill port in request order.
 
 The stream advances one block per block period P and pauses, a whole number of
 block periods at a time, at a chunk boundary whose next slot is not filled. It

@@ -86,6 +86,7 @@
       "+test=r5",
       "+test=r6",
       "+test=r8",
+      "+test=owed_fills",
       "+test=stall",
       "+test=mixed +seed=3",
       "+test=corner"

@@ -163,9 +163,17 @@ module attn_top_tb;
     return 0;
   endfunction
 
+  // Read the time in ps. Verilator takes $realtime as a whole number of
+  // ns inside an expression, so it is copied to a variable first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0 + 0.5);
+  endfunction
+
   // Move an asynchronous event off the clock edges, so no race decides it
   task automatic avoid_edges();
-    while (near_edge(longint'($realtime * 1000.0 + 0.5))) begin
+    while (near_edge(now_ps())) begin
       #0.003;
     end
   endtask
@@ -346,17 +354,27 @@ module attn_top_tb;
   // DMA model
 
   // The first beat of a chunk is offered dma_latency cycles after its
-  // request is taken, or right after the previous chunk's last beat.
+  // request is taken, or right after the previous chunk's last beat. Each
+  // request is served from the context of the start that made it. Requests
+  // of an earlier start get bytes of 0x7F, an E4M3 NaN, so a stale chunk
+  // that reaches the ring shows as a NaN result.
+  localparam logic [255:0] STALE_BEAT = {32{8'h7F}};
+
   int dma_latency;
   int fill_gap_percent;
   int req_ready_percent;
   int dma_chunks;
   longint dma_requests;
+  longint requests_taken;
   longint chunks_filled;
   int owed_chunk [$];
   longint owed_due [$];
+  int owed_context [$];
+  int dma_context;
+  bit fill_hold;
   int fill_beat;
   int fill_stall;
+  int fill_stall_longest;
   longint fill_stall_cycles;
   bit req_was_stalled;
   logic [31:0] req_last_data;
@@ -365,6 +383,7 @@ module attn_top_tb;
   function automatic void dma_context_start(int chunks);
     dma_chunks = chunks;
     dma_requests = 0;
+    dma_context = dma_context + 1;
   endfunction
 
   always @(negedge rst_n) begin
@@ -378,6 +397,7 @@ module attn_top_tb;
       req_ready <= 1'b0;
       owed_chunk.delete();
       owed_due.delete();
+      owed_context.delete();
       fill_beat = 0;
       fill_stall = 0;
       req_was_stalled = 1'b0;
@@ -402,8 +422,10 @@ module attn_top_tb;
           fail($sformatf("chunk request %0d beyond the %0d resident chunks", req_data, dma_chunks));
         end
         dma_requests = dma_requests + 1;
+        requests_taken = requests_taken + 1;
         owed_chunk.push_back((req_data < 16) ? int'(req_data) : 0);
         owed_due.push_back(cycle + longint'(dma_latency));
+        owed_context.push_back(dma_context);
       end
 
       // Count the fill beat that moved
@@ -412,6 +434,7 @@ module attn_top_tb;
         if (fill_beat == 128) begin
           owed_chunk.pop_front();
           owed_due.pop_front();
+          owed_context.pop_front();
           fill_beat = 0;
           chunks_filled = chunks_filled + 1;
         end
@@ -421,14 +444,21 @@ module attn_top_tb;
       if (fill_valid && !fill_ready) begin
         fill_stall = fill_stall + 1;
         fill_stall_cycles = fill_stall_cycles + 1;
+        if (fill_stall > fill_stall_longest) begin
+          fill_stall_longest = fill_stall;
+        end
         if (fill_stall == 3) begin
           fail("fill_ready low for 3 cycles while a requested chunk is offered");
         end
       end else begin
         fill_stall = 0;
-        if (owed_chunk.size() > 0 && cycle >= owed_due[0] && !chance(fill_gap_percent)) begin
+        if (owed_chunk.size() > 0 && cycle >= owed_due[0] && !fill_hold && !chance(fill_gap_percent)) begin
           fill_valid <= 1'b1;
-          fill_data <= dma_memory[128 * owed_chunk[0] + fill_beat];
+          if (owed_context[0] == dma_context) begin
+            fill_data <= dma_memory[128 * owed_chunk[0] + fill_beat];
+          end else begin
+            fill_data <= STALE_BEAT;
+          end
         end else begin
           fill_valid <= 1'b0;
         end
@@ -593,6 +623,50 @@ module attn_top_tb;
     end
   end
 
+  // Record the handshake times that the reset checks class accesses by.
+  // The handshake checks start after the first reset of both domains,
+  // since a netlist starts from random flop values.
+  bit handshake_live;
+  realtime request_rise_time;
+  realtime ack_rise_time;
+  realtime reset_fall_time;
+  int ack_rises;
+
+  always @(posedge cfg_req) begin
+    request_rise_time = $realtime;
+  end
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rises = ack_rises + 1;
+  end
+
+  // Check that no access is acknowledged in compute reset (specification,
+  // Resets). An acknowledge that rose before rst_n fell may stay high
+  // through the reset while cfg_req is held, so only a rise is an error.
+  always @(posedge cfg_ack) begin
+    if (handshake_live && rst_n === 1'b0 && cfg_ack === 1'b1) begin
+      fail("cfg_ack rose while rst_n is low");
+    end
+  end
+
+  // Check that cfg_ack rises only for a request (interface guide, Register
+  // port). A rise after cfg_req fell is a stale acknowledge, which the
+  // next access would take for its own.
+  always @(posedge cfg_ack) begin
+    if (handshake_live && cfg_req === 1'b0 && cfg_ack === 1'b1) begin
+      fail("cfg_ack rose while cfg_req is low");
+    end
+  end
+
+  // Check that cfg_ack stays high until cfg_req falls (interface guide,
+  // Register port), also across rst_n. Only cfg_rst_n may clear it early.
+  always @(negedge cfg_ack) begin
+    if (handshake_live && cfg_rst_n === 1'b1 && cfg_req === 1'b1) begin
+      fail($sformatf("cfg_ack fell while cfg_req is high (rst_n %0d)", rst_n));
+    end
+  end
+
   // Register host
 
   // The host is reset with cfg_rst_n and drops its request
@@ -606,11 +680,13 @@ module attn_top_tb;
   logic [31:0] host_data;
   logic [31:0] host_read_data;
   bit host_done;
+  bit host_keep;
 
   // Serve four-phase accesses one at a time; done is 0 when cfg_rst_n cut one short
   initial begin : host_server
     int waited;
     host_request = 1'b0;
+    host_keep = 1'b0;
     forever begin
       wait (host_request);
       host_done = 1'b0;
@@ -643,6 +719,11 @@ module attn_top_tb;
         end
         if (cfg_rst_n && cfg_ack) begin
           host_read_data = cfg_rdata;
+
+          // Hold the request after the acknowledge while host_keep is set
+          while (host_keep && cfg_rst_n) begin
+            @(posedge cfg_clk);
+          end
           cfg_req <= 1'b0;
 
           // Wait for the acknowledge to fall
@@ -913,9 +994,8 @@ module attn_top_tb;
   localparam int RESET_CONFIG = 1;
   localparam int RESET_BOTH = 2;
 
-  bit req_at_release;
-  int sweep_in_flight;
-  int sweep_done_before;
+  int sweep_acknowledged [2];
+  int sweep_in_flight [2];
 
   function automatic string reset_kind_name(int kind);
     if (kind == RESET_COMPUTE) return "rst_n";
@@ -926,11 +1006,11 @@ module attn_top_tb;
   // Pulse one or both resets, asynchronously, for length_ns
   task automatic pulse_reset(int kind, real length_ns);
     avoid_edges();
+    reset_fall_time = $realtime;
     if (kind != RESET_CONFIG) rst_n = 1'b0;
     if (kind != RESET_COMPUTE) cfg_rst_n = 1'b0;
     #(length_ns);
     avoid_edges();
-    req_at_release = cfg_req;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   endtask
@@ -1263,7 +1343,7 @@ module attn_top_tb;
     reads = 0;
     do begin
       read_status(status);
-      read_time[reads] = $realtime - last_time;
+      read_time[reads] = real'(now_ps()) / 1000.0 - last_time;
       reads = reads + 1;
     end while (status[STATUS_BUSY] && reads < IDLE_READS);
     note($sformatf("r5c: STATUS 0x%08x in read %0d, which ended %0.1f ns (%0d cycles) after the last beat",
@@ -1291,38 +1371,67 @@ module attn_top_tb;
     expect_register(ADDRESS_RESULTS, 32'(results_since_reset), 32'hFFFFFFFF, "RESULTS count");
   endtask
 
-  // One reset across a SCALE write, started offset_ns after cfg_req rose
-  task automatic reset_sweep_step(int kind, real offset_ns, logic [31:0] old_value, logic [31:0] value);
+  // One reset across a SCALE write or read, started offset_ns after cfg_req
+  // rose. SCALE holds old_value before it, and the write writes value.
+  task automatic reset_sweep_step(int kind, bit write, real offset_ns, logic [31:0] old_value, logic [31:0] value);
+    logic [31:0] read_data;
     logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] after;
     bit done;
+    bit acknowledged;
+    realtime request_time;
+    string moment;
     cfg_write_register(ADDRESS_SCALE, old_value);
     fork
-      begin
-        logic [31:0] unused;
-        cfg_access(1'b1, ADDRESS_SCALE, value, unused, done);
-      end
+      cfg_access(write, ADDRESS_SCALE, value, read_data, done);
       begin
         wait (cfg_req === 1'b1);
+        request_time = $realtime;
         #(offset_ns);
         pulse_reset(kind, 16.0);
       end
     join
 
-    // Read back in the first cycle after release, or after the access
+    // Class the access by whether cfg_ack rose before the reset fell. An
+    // access acknowledged before rst_n fell is complete, and rst_n then
+    // resets SCALE. Any other access in flight is performed after release
+    // (specification, Resets), even if its request fell inside the reset.
+    acknowledged = ack_rise_time > request_time && ack_rise_time < reset_fall_time;
+    if (acknowledged) begin
+      sweep_acknowledged[write] = sweep_acknowledged[write] + 1;
+      moment = "acknowledged before the reset";
+    end else begin
+      sweep_in_flight[write] = sweep_in_flight[write] + 1;
+      moment = "in flight at the reset";
+    end
+
+    // Check the read data against SCALE at the time of the acknowledge
+    if (!write && done) begin
+      expected = (acknowledged || kind == RESET_CONFIG) ? old_value : SCALE_RESET;
+      if (read_data !== expected) begin
+        fail($sformatf("%s %0.3f ns into a SCALE read %s: read 0x%08x, expected 0x%08x",
+                       reset_kind_name(kind), offset_ns, moment, read_data, expected));
+      end
+    end
+
+    // End a read step here, since its data is the check
+    if (!write) begin
+      return;
+    end
+
+    // Read SCALE back in the first cycle after release, or after the access
     cfg_read(ADDRESS_SCALE, data);
-    if (kind == RESET_COMPUTE && req_at_release) sweep_in_flight = sweep_in_flight + 1;
-    if (kind == RESET_COMPUTE && !req_at_release) sweep_done_before = sweep_done_before + 1;
-    if (kind == RESET_COMPUTE && req_at_release && data !== value) begin
-      fail($sformatf("rst_n %0.3f ns into a SCALE write: write in flight at release not performed (0x%08x)", offset_ns, data));
-    end
-    if (kind == RESET_COMPUTE && !req_at_release && data !== SCALE_RESET) begin
-      fail($sformatf("rst_n %0.3f ns into a SCALE write done before release: SCALE 0x%08x, expected reset value", offset_ns, data));
-    end
-    if (kind == RESET_CONFIG && data !== value && data !== old_value) begin
-      fail($sformatf("cfg_rst_n %0.3f ns into a SCALE write: SCALE 0x%08x, neither old nor new", offset_ns, data));
-    end
-    if (kind == RESET_BOTH && data !== SCALE_RESET) begin
-      fail($sformatf("both resets %0.3f ns into a SCALE write: SCALE 0x%08x, expected reset value", offset_ns, data));
+    if (kind == RESET_CONFIG) begin
+      if (data !== old_value && data !== value) begin
+        fail($sformatf("cfg_rst_n %0.3f ns into a SCALE write: SCALE 0x%08x, neither old nor new", offset_ns, data));
+      end
+    end else begin
+      after = (kind == RESET_COMPUTE && !acknowledged) ? value : SCALE_RESET;
+      if (data !== after) begin
+        fail($sformatf("%s %0.3f ns into a SCALE write %s: SCALE 0x%08x, expected 0x%08x",
+                       reset_kind_name(kind), offset_ns, moment, data, after));
+      end
     end
     if (kind != RESET_CONFIG) begin
       expect_register(ADDRESS_CHUNKS, 32'd0, 32'hFFFFFFFF, "CTX_CHUNKS after reset");
@@ -1330,6 +1439,60 @@ module attn_top_tb;
       expect_register(ADDRESS_RESULTS, 32'd0, 32'hFFFFFFFF, "RESULTS after reset");
     end
     expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, "ID after reset");
+  endtask
+
+  // rst_n falls delay_cycles after cfg_ack of a SCALE write rose, while
+  // the host still holds cfg_req, which falls hold_cycles cfg_clk cycles
+  // after release. The write is complete, so rst_n leaves SCALE at its reset
+  // value, cfg_ack stays high until cfg_req falls, and the next access, a
+  // read of ID, gets an acknowledge of its own.
+  task automatic reset_with_ack_high(int delay_cycles, int hold_cycles);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit done;
+    int rises;
+    value = 32'h3F400000 + 32'(delay_cycles << 12);
+
+    // Leave CONFIG on cfg_rdata, so a stale acknowledge of the read below
+    // cannot return ID by chance
+    cfg_read(ADDRESS_CONFIG, data);
+
+    // Write SCALE and hold cfg_req after its acknowledge
+    host_keep = 1'b1;
+    rises = ack_rises;
+    fork
+      cfg_access(1'b1, ADDRESS_SCALE, value, unused, done);
+      begin
+        wait (cfg_ack === 1'b1);
+        repeat (delay_cycles) @(posedge clk);
+        pulse_reset(RESET_COMPUTE, 16.0);
+
+        // Let the host lower cfg_req at edge hold_cycles after release
+        repeat (hold_cycles - 1) @(posedge cfg_clk);
+        #0.5;
+        host_keep = 1'b0;
+      end
+    join
+    if (ack_rises - rises != 1) begin
+      fail($sformatf("rst_n %0d cycles after cfg_ack rose, cfg_req held %0d cycles after release: cfg_ack rose %0d times for one SCALE write",
+                     delay_cycles, hold_cycles, ack_rises - rises));
+    end
+
+    // Read ID, which must be acknowledged after its own request rose
+    rises = ack_rises;
+    cfg_access(1'b0, ADDRESS_ID, 32'd0, data, done);
+    if (done && data !== ID_VALUE) begin
+      fail($sformatf("rst_n %0d cycles after cfg_ack rose, cfg_req held %0d cycles after release: next read of ID returns 0x%08x",
+                     delay_cycles, hold_cycles, data));
+    end
+    if (ack_rises - rises != 1 || ack_rise_time < request_rise_time) begin
+      fail($sformatf("rst_n %0d cycles after cfg_ack rose, cfg_req held %0d cycles after release: read of ID without an acknowledge of its own (%0d rises)",
+                     delay_cycles, hold_cycles, ack_rises - rises));
+    end
+    expect_register(ADDRESS_SCALE, SCALE_RESET, 32'hFFFFFFFF,
+                    $sformatf("SCALE after rst_n %0d cycles after the write's cfg_ack rose, cfg_req held %0d cycles after release",
+                              delay_cycles, hold_cycles));
   endtask
 
   bit reader_stop;
@@ -1419,25 +1582,44 @@ module attn_top_tb;
   // R6 resets across register accesses and in mid-traffic
   task automatic test_r6();
     logic [31:0] value;
+    logic [31:0] old_value;
+    int holds [$];
     int kinds [$];
     int triggers [$];
     real length;
-    sweep_in_flight = 0;
-    sweep_done_before = 0;
     traffic(150, 20, 90, 20, 70);
     use_set("r6");
 
-    // Sweep each reset across every cycle of a SCALE write
+    // Sweep each reset across every cycle of a SCALE write, then of a SCALE read
     for (int kind = 0; kind < 3; kind++) begin
+      for (int access = 0; access < 2; access++) begin
+        sweep_acknowledged[access] = 0;
+        sweep_in_flight[access] = 0;
+      end
       for (int step = 0; step < 29; step++) begin
         value = 32'h3F000000 + 32'(step << 12);
-        reset_sweep_step(kind, 0.7 + 1.37 * step, 32'h3E99999A, value);
+        reset_sweep_step(kind, 1'b1, 0.7 + 1.37 * step, 32'h3E99999A, value);
       end
-      note($sformatf("r6: %s swept across 29 points of a register write", reset_kind_name(kind)));
-      if (kind == RESET_COMPUTE) begin
-        note($sformatf("r6: %0d writes in flight at release, %0d done before", sweep_in_flight, sweep_done_before));
+      for (int step = 0; step < 29; step++) begin
+        old_value = 32'h3E990000 + 32'(step << 8);
+        reset_sweep_step(kind, 1'b0, 0.7 + 1.37 * step, old_value, 32'd0);
+      end
+      note($sformatf("r6: %s swept across 29 points of a SCALE write (%0d acknowledged before it, %0d in flight) and of a SCALE read (%0d and %0d)",
+                     reset_kind_name(kind), sweep_acknowledged[1], sweep_in_flight[1],
+                     sweep_acknowledged[0], sweep_in_flight[0]));
+    end
+
+    // Reset while cfg_ack is high and cfg_req held, 0 to 4 cycles after the
+    // acknowledge. cfg_req falls 2, 3, 4 or 8 cfg_clk cycles after release,
+    // so that a repeated access would be acknowledged after the request
+    // fell, next to the following access, or while the request is held.
+    holds = '{2, 3, 4, 8};
+    for (int delay = 0; delay <= 4; delay++) begin
+      foreach (holds[index]) begin
+        reset_with_ack_high(delay, holds[index]);
       end
     end
+    note("r6: rst_n 0 to 4 cycles after cfg_ack rose, with cfg_req held 2, 3, 4 and 8 cycles after release");
 
     // Reset in mid-traffic, at the minimum length or longer
     kinds = '{RESET_COMPUTE, RESET_COMPUTE, RESET_COMPUTE, RESET_CONFIG, RESET_CONFIG, RESET_BOTH, RESET_BOTH};
@@ -1462,6 +1644,90 @@ module attn_top_tb;
     // Make fills late so the stream pauses at boundaries
     traffic(9 * CHUNK_CYCLES, 10, 50, 0, 90);
     run_set("r8b", 400);
+  endtask
+
+  // Start contexts of 8 chunks while the DMA takes every request and holds
+  // every fill for 4,000 cycles, then send eight rows and release the fills.
+  // Each start must request its 8 chunks at once, every requested chunk must
+  // be accepted, the stale ones discarded, and the rows must run on the last
+  // start's chunks (specification, Context start, and interface guide, KV
+  // fill).
+  task automatic owed_fills_phase(int starts);
+    longint base_filled;
+    longint base_requests;
+    longint hold_end;
+    longint deadline;
+    longint release_cycle;
+    longint requested;
+    int rows [8];
+    int tag;
+
+    // Pick the r8a rows of limit 256. They use chunks 0 to 7 only, so their
+    // results on the set's context of 10 chunks are those at C = 8.
+    rows = '{13, 17, 18, 21, 24, 26, 27, 29};
+
+    // Take every request and hold every fill
+    traffic(0, 0, 100, 0, 100);
+    fill_hold = 1'b1;
+    hold_end = cycle + 4000;
+    base_filled = chunks_filled;
+    base_requests = requests_taken;
+    fill_stall_longest = 0;
+    cfg_write_register(ADDRESS_SCALE, set_scale);
+
+    // Start the context again and again while the block is idle
+    for (int start = 1; start <= starts; start++) begin
+      dma_context_start(8);
+      cfg_write_register(ADDRESS_CHUNKS, 32'd8);
+      expect_register(ADDRESS_STATUS, 32'h0, 32'h7, $sformatf("owed fills: start %0d of %0d taken", start, starts));
+      deadline = cycle + 200;
+      while (dma_requests < 8 && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (dma_requests != 8) begin
+        fail($sformatf("owed fills: start %0d of %0d made %0d chunk requests with %0d owed before it, expected 8",
+                       start, starts, dma_requests, requests_taken - dma_requests - base_requests));
+      end
+    end
+    expect_register(ADDRESS_CHUNKS, 32'd8, 32'hFFF, "CTX_CHUNKS after the starts");
+
+    // Queue the rows, which wait for the last start's first chunk
+    foreach (rows[index]) begin
+      tag = send_row(rows[index]);
+    end
+
+    // Release the fills after the hold and wait for every requested chunk
+    while (cycle < hold_end) begin
+      @(posedge clk);
+    end
+    fill_hold = 1'b0;
+    release_cycle = cycle;
+    deadline = cycle + 128 * 8 * longint'(starts) + 12 * CHUNK_CYCLES + 5000;
+    while ((owed_chunk.size() > 0 || pending_row.num() > 0) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    requested = requests_taken - base_requests;
+    if (owed_chunk.size() > 0) begin
+      fail($sformatf("owed fills: %0d of %0d requested chunks accepted in %0d cycles after the release, fill_ready low for up to %0d cycles with a beat offered",
+                     chunks_filled - base_filled, requested, cycle - release_cycle, fill_stall_longest));
+    end else begin
+      note($sformatf("owed fills: %0d starts, %0d chunks requested, all accepted in %0d cycles, fill_ready low for up to %0d cycles with a beat offered",
+                     starts, requested, cycle - release_cycle, fill_stall_longest));
+    end
+
+    // Check the rows ran on the last start's chunks
+    wait_results(2000, $sformatf("owed fills after %0d starts", starts));
+    wait_idle($sformatf("owed fills after %0d starts", starts));
+  endtask
+
+  // Repeated context starts with 32 and then 72 fills owed, each after a reset
+  task automatic test_owed_fills();
+    use_set("r8a");
+    set_chunks = 8;
+    owed_fills_phase(4);
+    pulse_reset(RESET_COMPUTE, 16.0);
+    wait_cycles(20);
+    owed_fills_phase(9);
   endtask
 
   // Held results
@@ -1790,6 +2056,7 @@ module attn_top_tb;
     test_mode = 1'b0;
     scan_in = '0;
     bench_live = 1'b0;
+    handshake_live = 1'b0;
     cycle = 0;
     errors = 0;
     tag_count = 0;
@@ -1798,10 +2065,18 @@ module attn_top_tb;
     result_mismatches = 0;
     row_stall_cycles = 0;
     fill_stall_cycles = 0;
+    fill_stall_longest = 0;
+    fill_hold = 1'b0;
+    dma_context = 0;
     chunks_filled = 0;
     res_beats = 0;
     dma_chunks = 0;
     dma_requests = 0;
+    requests_taken = 0;
+    ack_rises = 0;
+    request_rise_time = 0.0;
+    ack_rise_time = 0.0;
+    reset_fall_time = 0.0;
     reader_stop = 1'b0;
     reader_running = 1'b0;
     edges_after_release = 2;
@@ -1860,6 +2135,7 @@ module attn_top_tb;
       rst_n = 1'b1;
       cfg_rst_n = 1'b1;
     end
+    handshake_live = 1'b1;
     check_identity();
 
     // Run the test
@@ -1870,6 +2146,7 @@ module attn_top_tb;
       "r5": test_r5();
       "r6": test_r6();
       "r8": test_r8();
+      "owed_fills": test_owed_fills();
       "stall": test_stall();
       "mixed": test_mixed();
       "corner": test_corner();

@@ -226,7 +226,7 @@ the order 0, 1, ..., C - 1, 0, 1, ..., and slot ``n mod 8`` holds the n-th
 chunk of that order. When C is 8 or less, every chunk stays resident. When C is
 above 8, a slot is released after the value pass of its last block has ended
 and is refilled with the chunk eight ahead in the order, which is requested on
-the chunk request port at once. A request waits only while 31 requested
+the chunk request port at once. A request waits only while 63 requested
 chunks, those of earlier contexts included, are not yet delivered. Chunks
 return on the fill port in request order.
 

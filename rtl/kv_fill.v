@@ -40,9 +40,9 @@ module kv_fill (
 
   reg  [6:0]   beat_count;
   reg  [2:0]   fill_slot;
-  reg  [4:0]   outstanding;
-  reg  [4:0]   discard;
-  reg  [11:0]  owed_beats;
+  reg  [5:0]   outstanding;
+  reg  [5:0]   discard;
+  reg  [12:0]  owed_beats;
   reg          owed_zero;
   reg          owed_one;
   reg          complete_pending;
@@ -78,37 +78,37 @@ module kv_fill (
   assign fill_ready = port_ready;
 
   // Count beats owed by requests on the port
-  wire [11:0] owed_next = owed_beats + (request_sent ? 12'd128 : 12'd0) - {11'd0, port_fire};
+  wire [12:0] owed_next = owed_beats + (request_sent ? 13'd128 : 13'd0) - {12'd0, port_fire};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      owed_beats <= 12'd0;
+      owed_beats <= 13'd0;
       owed_zero <= 1'b1;
       owed_one <= 1'b0;
     end else begin
       owed_beats <= owed_next;
-      owed_zero <= (owed_next == 12'd0);
-      owed_one <= (owed_next == 12'd1);
+      owed_zero <= (owed_next == 13'd0);
+      owed_one <= (owed_next == 13'd1);
     end
   end
 
   // Frame beats into chunks
   wire chunk_done = beat_valid & (beat_count == 7'd127);
-  wire keep = (discard == 5'd0);
+  wire keep = (discard == 6'd0);
   wire write_beat = beat_valid & keep;
-  wire [4:0] outstanding_next = outstanding + {4'd0, request_issued} - {4'd0, chunk_done};
+  wire [5:0] outstanding_next = outstanding + {5'd0, request_issued} - {5'd0, chunk_done};
 
-  // Hold new requests while 31 chunks are outstanding. Starts that follow
+  // Hold new requests while 63 chunks are outstanding. Starts that follow
   // each other quickly leave the chunks of earlier contexts owed, and the
-  // hold keeps the chunk counts within 5 bits and the owed beats within
-  // 12 bits (31 x 128 = 3,968) for any number of starts.
+  // hold keeps the chunk counts within 6 bits and the owed beats within
+  // 13 bits (63 x 128 = 8,064) for any number of starts.
   assign request_hold = &outstanding;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 7'd0;
-      outstanding <= 5'd0;
-      discard <= 5'd0;
+      outstanding <= 6'd0;
+      discard <= 6'd0;
       fill_slot <= 3'd0;
     end else begin
       if (beat_valid)
@@ -121,7 +121,7 @@ module kv_fill (
       if (context_start)
         discard <= outstanding_next;
       else if (chunk_done & ~keep)
-        discard <= discard - 5'd1;
+        discard <= discard - 6'd1;
     end
   end
 

@@ -1646,12 +1646,19 @@ module attn_top_tb;
     run_set("r8b", 400);
   endtask
 
+  // Requested chunks not yet delivered at which a request waits
+  // (specification, Ring, rows and scheduling). A chunk counts from its
+  // request until its last beat has been taken.
+  localparam int REQUEST_HOLD_CHUNKS = 63;
+
   // Start contexts of 8 chunks while the DMA takes every request and holds
   // every fill for 4,000 cycles, then send eight rows and release the fills.
-  // Each start must request its 8 chunks at once, every requested chunk must
-  // be accepted, the stale ones discarded, and the rows must run on the last
-  // start's chunks (specification, Context start, and interface guide, KV
-  // fill).
+  // While the fills are held, each start must make min(8, 63 - outstanding)
+  // requests at once and no more until the next start or the release
+  // (specification, Context start, and Ring, rows and scheduling). After the
+  // release the last start's waiting requests must follow, every requested
+  // chunk must be accepted, the stale ones discarded, and the rows must run
+  // on the last start's chunks (interface guide, KV fill).
   task automatic owed_fills_phase(int starts);
     longint base_filled;
     longint base_requests;
@@ -1659,6 +1666,10 @@ module attn_top_tb;
     longint deadline;
     longint release_cycle;
     longint requested;
+    longint held_requests;
+    int outstanding;
+    int allowed;
+    int made;
     int rows [8];
     int tag;
 
@@ -1673,20 +1684,40 @@ module attn_top_tb;
     base_filled = chunks_filled;
     base_requests = requests_taken;
     fill_stall_longest = 0;
+    made = 0;
     cfg_write_register(ADDRESS_SCALE, set_scale);
 
     // Start the context again and again while the block is idle
     for (int start = 1; start <= starts; start++) begin
+
+      // Check the previous start made no further request
+      if (start > 1 && int'(dma_requests) != made) begin
+        fail($sformatf("owed fills: start %0d of %0d made %0d chunk requests by the next start, %0d at once",
+                       start - 1, starts, dma_requests, made));
+      end
+
+      // Find the requests that the hold allows
+      outstanding = owed_chunk.size();
+      allowed = REQUEST_HOLD_CHUNKS - outstanding;
+      if (allowed > 8) begin
+        allowed = 8;
+      end
+      if (allowed < 0) begin
+        allowed = 0;
+      end
+
+      // Start and wait for the allowed requests
       dma_context_start(8);
       cfg_write_register(ADDRESS_CHUNKS, 32'd8);
       expect_register(ADDRESS_STATUS, 32'h0, 32'h7, $sformatf("owed fills: start %0d of %0d taken", start, starts));
       deadline = cycle + 200;
-      while (dma_requests < 8 && cycle < deadline) begin
+      while (int'(dma_requests) < allowed && cycle < deadline) begin
         @(posedge clk);
       end
-      if (dma_requests != 8) begin
-        fail($sformatf("owed fills: start %0d of %0d made %0d chunk requests with %0d owed before it, expected 8",
-                       start, starts, dma_requests, requests_taken - dma_requests - base_requests));
+      made = int'(dma_requests);
+      if (made != allowed) begin
+        fail($sformatf("owed fills: start %0d of %0d made %0d chunk requests with %0d outstanding before it, expected %0d",
+                       start, starts, made, outstanding, allowed));
       end
     end
     expect_register(ADDRESS_CHUNKS, 32'd8, 32'hFFF, "CTX_CHUNKS after the starts");
@@ -1696,10 +1727,17 @@ module attn_top_tb;
       tag = send_row(rows[index]);
     end
 
-    // Release the fills after the hold and wait for every requested chunk
+    // Check the held requests stay held until the release
     while (cycle < hold_end) begin
       @(posedge clk);
     end
+    held_requests = requests_taken - base_requests;
+    if (int'(dma_requests) != made) begin
+      fail($sformatf("owed fills: start %0d of %0d made %0d chunk requests before the release, %0d at once",
+                     starts, starts, dma_requests, made));
+    end
+
+    // Release the fills and wait for every requested chunk
     fill_hold = 1'b0;
     release_cycle = cycle;
     deadline = cycle + 128 * 8 * longint'(starts) + 12 * CHUNK_CYCLES + 5000;
@@ -1711,8 +1749,16 @@ module attn_top_tb;
       fail($sformatf("owed fills: %0d of %0d requested chunks accepted in %0d cycles after the release, fill_ready low for up to %0d cycles with a beat offered",
                      chunks_filled - base_filled, requested, cycle - release_cycle, fill_stall_longest));
     end else begin
-      note($sformatf("owed fills: %0d starts, %0d chunks requested, all accepted in %0d cycles, fill_ready low for up to %0d cycles with a beat offered",
-                     starts, requested, cycle - release_cycle, fill_stall_longest));
+      note($sformatf("owed fills: %0d starts, %0d chunks requested, %0d of them after the release, all accepted in %0d cycles, fill_ready low for up to %0d cycles with a beat offered",
+                     starts, requested, requested - held_requests, cycle - release_cycle, fill_stall_longest));
+    end
+
+    // Check the waiting requests followed the release. The DMA model checks
+    // that they continue the stream order, so the last start asked for
+    // chunks 0 to 7.
+    if (dma_requests != 8 || int'(requested - held_requests) != 8 - allowed) begin
+      fail($sformatf("owed fills: start %0d of %0d made %0d of its 8 chunk requests, %0d of them after the release, expected %0d after it",
+                     starts, starts, dma_requests, requested - held_requests, 8 - allowed));
     end
 
     // Check the rows ran on the last start's chunks
@@ -1720,7 +1766,7 @@ module attn_top_tb;
     wait_idle($sformatf("owed fills after %0d starts", starts));
   endtask
 
-  // Repeated context starts with 32 and then 72 fills owed, each after a reset
+  // Repeated context starts with 32 and then 63 chunks owed, each after a reset
   task automatic test_owed_fills();
     use_set("r8a");
     set_chunks = 8;

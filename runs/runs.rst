@@ -857,6 +857,60 @@ the extracted wires.
      - n/a
      - n/a
      - 20 of 20 parts pass (LEF and GDS of both levels, Liberty of both at SS and FF, largest difference 0.001 ps against 2.0 ps, SDCs of both modes, netlists linked with the views); top outline 480.114 x 444.960 um with 763 pins and 252 bump sites on the M9 straps; each of the five faults (a moved LEF pin, a setup arc 10 ps later, an input delay 20 ps later, an unknown cell, a missing GDS) fails the check
+   * - lane-route-5
+     - attn_lane
+     - make THREADS=8 final-lane views-lane on a new machine in an empty build folder, at commit c2a6cb6 (the lane's sources as in lane-route-4)
+     - +7.2
+     - 0.0
+     - +1.3 at FF
+     - 0
+     - clean
+     - 55.7 minutes from synthesis to the views; the RTL changes of 8145310 and e33e70b left the lane's synthesized netlist as it was, so every later stage was kept
+   * - signoff-lane-13
+     - attn_lane
+     - make THREADS=4 SIGNOFF_FLAGS=--record signoff-lane-run on lane-route-5, with the top's bench of ce93b51
+     - +7.2
+     - 0.0
+     - +1.3 at FF
+     - n/a
+     - clean
+     - SIGNOFF OPEN: 25 checks pass, open are equiv (the same 24 registers behind one unpartnered copy) and rtl (the same 155 registers in cycle 0), both listed as the tool's; cells, wire length and slacks as in signoff-lane-12, power 23.554 mW against 23.551 mW with the changed bench; mutants 26 of 30 and 18 of 20
+   * - bench-4
+     - attn_top
+     - tests/run_bench.sh at W = 4, 8 and 16 with the bench of 98a01f3 on the RTL of c2a6cb6 (before the register port and fill mends)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 of 10 runs pass at each width; r6 fails (cfg_ack rising 14 times while rst_n is low, 6 SCALE writes in flight at the reset lost, 20 falls of cfg_ack while cfg_req is held, the write repeated after release, 7 ID reads completed by the stale acknowledge), owed_fills fails (0 of 32 owed chunks accepted in 12,168 cycles, fill_ready low throughout)
+   * - bench-5
+     - attn_top
+     - tests/run_bench.sh at W = 4, 8 and 16 at commit ce93b51 (the mends of 8145310 and e33e70b, owed_fills checked against the hold at 63 outstanding chunks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 10 runs pass at each width (28.1, 19.4 and 15.6 s of runs at W = 4, 8 and 16, the three widths side by side); with the hold at 31 (8145310) owed_fills failed on the fourth of four starts, which made 7 of its 8 requests; the owed_fills request check fails with the bound set to 62 or 64 in the bench
+   * - crossings-probe-1
+     - attn_top
+     - signoff run --only crossings,structure on top-route-24's placed database (5_2_place.odb), through a configuration in the build folder that names it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings 6 of 6 and structure 6 of 6 pass with the new compute reset synchronizer on cfg_clk and the emptied acknowledge synchronizer
+   * - function-21
+     - attn_top
+     - signoff run -j 3 --only lock,design,bench,coverage,mutants at commit ce93b51
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 14 of 14, coverage 99.5% of lines and 99.2% of branches, mutants 27 of 30 and 17 of 20 in control
    * - ci-3
      - both
      - .ci/run on a clean clone of commit c1d73fd with an empty HOME, THREADS=4

@@ -8,7 +8,7 @@ attn_lane,excepted_endpoints,0
 attn_lane,exceptions,4
 attn_lane,hold_slack_ns,0.001343
 attn_lane,period_ns,1.111
-attn_lane,power_mw,23.5514
+attn_lane,power_mw,23.5543
 attn_lane,setup_slack_ns,0.007219
 attn_lane,synth_cells,66542
 attn_lane,timed_endpoints,40818

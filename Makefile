@@ -255,7 +255,7 @@ $(TOP)/8_droute.odb: $(TOP)/7_groute.odb flow/detail_route.tcl flow/attn_top.set
 $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
-# Top repair on the routed database, routing only the changed nets: the
+# Top repair on the routed database, each round routing the whole top again: the
 # tool's repair with a repeater on each slow net, on the detailed route,
 # then one more round on the first round's extraction for what remains.
 # ECO_BALANCE_CLOCK=1 on a round balances the top's clock to the lanes'

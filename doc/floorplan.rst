@@ -598,29 +598,26 @@ Stage         Script                 What it does
                                      extraction leaves over the slew limit
                                      and a BUFx12f repeater halfway to its
                                      slow loads, slew, setup and hold repair
-                                     by the tool, then only the changed nets
-                                     routed
+                                     by the tool, then the whole top routed
+                                     again
 8_2_fix       ``eco_fix.tcl``        the same on the first round's database
                                      and extraction, for what remains,
                                      keeping every buffer
 ============  =====================  ==========================================
 
 ``TOP_ROUTED=8_1_fix`` makes the final stage take the first round instead.
-Each round routes only the changed nets, so the other nets keep the wires
-that the extraction measured. Earlier runs repaired in stages that routed
-every data net again (``flow/eco.tcl``, kept for the lane), and each new
-routing undid part of the repair. On top-route-20's detailed route, at
--34.5 ps setup with 29 pins over the slew limit, such a stage gave
--30.5 ps and 56 pins, and one round of ``eco_fix.tcl`` gave -2.0 ps,
--2.7 ps hold and one pin (fix-trial-4).
-
-The rounds route the changed nets in the global router's incremental
-mode. That router passes over some nets that the repair made before its
-round (10 of 133 on top-route-14, 346 of 3,499 in fix-trial-4), and the
-detailed router then leaves them with no wire and reports no violation.
-The stage therefore moves the pins of each net without guides to a net
-made in a second round, and stops if any net is still without guides, or
-without a wire after the detailed route.
+Each round removes every wire and guide and routes the whole top again,
+globally and in detail. Routed only on its changed nets, in the global
+router's incremental mode, the first round of top-route-24 left 120 shorts
+in the band above the lanes and in the tier channel, each between a new
+net and an old one, which no retry cleared, also with the new cells at
+the markers moved and the marker nets given new guides (fix-probe-2 and
+3). The same database routed from scratch came out clean (route-probe-5).
+A new route moves the other nets' wires away from what the extraction
+measured, so the second round repairs what the first round's new route
+left (-6.5 ps hold at FF in route-probe-5). The stage stops if any net is
+without guides after the global route, or without a wire after the
+detailed route.
 
 The tool's slew repair estimates each net that it visits from placement,
 so it does not see a net whose route came out long. The stage finds

@@ -349,6 +349,35 @@ foreach name $strong_drivers {
   unset_dont_touch [get_cells $name]
 }
 
+# The last round (ECO_KEEP_BUFFERS) routes only its changed nets, in the
+# global router's incremental mode, so that the other nets keep the wires
+# that its extraction measured. The first round routes the whole top
+# again: routed only on its changed nets, the first round of top-route-24
+# left 120 shorts that no retry cleared. Routed from scratch, the last
+# round of top-route-24 turned +2.2 ps of setup and +0.4 ps of hold on its
+# input into -18.7 ps and -8.0 ps.
+set full_route [expr {$removal eq ""}]
+if {!$full_route} {
+  # Start the global router's incremental mode, and connect each pin of the
+  # changed nets again, so that the router notes them
+  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+  set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
 # Legalize the new and resized cells only
 set held_cells {}
 foreach inst [$block getInsts] {
@@ -370,37 +399,79 @@ foreach inst $held_cells {
 }
 global_connect
 
-# Count the changed nets
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+if {$full_route} {
+  # Count the changed nets
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      incr changed
+    }
   }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    incr changed
-  }
-}
-puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
+  puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
 
-# Route the whole top again from a new global route. Routed only on the
-# changed nets, the first round of top-route-24 left 120 shorts in the
-# band above the lanes and in the tier channel, each between a new net and
-# an old one, that no retry cleared, where the detailed route before it was
-# clean.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  # Route the whole top again from a new global route
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    remove_net_wire $net
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
   }
-  remove_net_wire $net
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+  set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${output}_congestion.rpt -verbose
+} else {
+  # Remove the wires of the nets whose pins changed or moved
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      remove_net_wire $net
+      incr changed
+    }
   }
+  puts "eco_fix: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $changed nets changed"
+
+  # Route the changed nets globally
+  global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+
+  # Move the pins of each net left without guides to a net made in a second
+  # incremental round. The incremental router passed over 10 of the 133
+  # changed nets of top-route-14 (nets that the repair had made before the
+  # first round), and the detailed router then left them with no wire at
+  # all, which only sign-off's LVS found. A net made during the round gets
+  # its guides.
+  set unguided [unguided_nets $block]
+  if {[llength $unguided]} {
+    global_route -start_incremental
+    foreach name $unguided {
+      set net [$block findNet $name]
+      set fresh [odb::dbNet_create $block ${name}_guided]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+    }
+    global_route -end_incremental
+  }
+  puts "eco_fix: [llength $unguided] nets without guides made again"
 }
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
-set_global_routing_layer_adjustment M2 $routing_adjustment_m2
-global_route -congestion_iterations 100 -congestion_report_file $reports/${output}_congestion.rpt -verbose
 set unguided [unguided_nets $block]
 if {[llength $unguided]} {
   utl::error FLW 32 "eco_fix: [llength $unguided] nets without guides: [lrange $unguided 0 9]"

@@ -255,9 +255,10 @@ $(TOP)/8_droute.odb: $(TOP)/7_groute.odb flow/detail_route.tcl flow/attn_top.set
 $(TOP)/8_droute.spef: $(TOP)/8_droute.odb flow/extract.tcl
 	$(call stage,$(TOP),8_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_droute $(OPENROAD) flow/extract.tcl)
 
-# Top repair on the routed database, each round routing the whole top again: the
-# tool's repair with a repeater on each slow net, on the detailed route,
-# then one more round on the first round's extraction for what remains.
+# Top repair on the routed database: the tool's repair with a repeater on
+# each slow net, on the detailed route, with the whole top routed again,
+# then one more round on the first round's extraction for what remains,
+# routing only its changed nets.
 # ECO_BALANCE_CLOCK=1 on a round balances the top's clock to the lanes'
 # registers on the extracted clock first. It is off: on clean-2's detailed
 # route the balanced first round left 633 routing markers in the channel

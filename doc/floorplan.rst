@@ -602,22 +602,33 @@ Stage         Script                 What it does
                                      again
 8_2_fix       ``eco_fix.tcl``        the same on the first round's database
                                      and extraction, for what remains,
-                                     keeping every buffer
+                                     keeping every buffer, then only the
+                                     changed nets routed
 ============  =====================  ==========================================
 
 ``TOP_ROUTED=8_1_fix`` makes the final stage take the first round instead.
-Each round removes every wire and guide and routes the whole top again,
-globally and in detail. Routed only on its changed nets, in the global
-router's incremental mode, the first round of top-route-24 left 120 shorts
-in the band above the lanes and in the tier channel, each between a new
-net and an old one, which no retry cleared, also with the new cells at
+The first round removes every wire and guide and routes the whole top
+again, globally and in detail. Routed only on its changed nets, in the
+global router's incremental mode, the first round of top-route-24 left 120
+shorts in the band above the lanes and in the tier channel, each between a
+new net and an old one, which no retry cleared, also with the new cells at
 the markers moved and the marker nets given new guides (fix-probe-2 and
 3). The same database routed from scratch came out clean (route-probe-5).
 A new route moves the other nets' wires away from what the extraction
-measured, so the second round repairs what the first round's new route
-left (-6.5 ps hold at FF in route-probe-5). The stage stops if any net is
-without guides after the global route, or without a wire after the
-detailed route.
+measured, so the last round routes only its changed nets, in incremental
+mode, and the other nets keep the wires that its extraction measured.
+Routed from scratch, the last round of top-route-24 turned +2.2 ps of
+setup and +0.4 ps of hold into -18.7 ps and -8.0 ps. Earlier runs repaired
+in stages that routed every data net again (``flow/eco.tcl``, kept for the
+lane), with the same effect (fix-trial-4).
+
+The incremental router passes over some nets that the repair made before
+its round (10 of 133 on top-route-14, 32 of 214 in the last round of
+top-route-24), and the detailed router then leaves them with no wire and
+reports no violation. The last round therefore moves the pins of each net
+without guides to a net made in a second incremental round. The stage
+stops if any net is without guides after the global route, or without a
+wire after the detailed route.
 
 The tool's slew repair estimates each net that it visits from placement,
 so it does not see a net whose route came out long. The stage finds

@@ -8,37 +8,37 @@ returns 64 BF16 outputs with an FP32 log-sum-exp. The block is hardened in two
 levels in ASAP7 at 900 MHz: the lane partition `attn_lane`, placed eight times,
 and the top `attn_top` with 16 key and value SRAMs and 2 row staging SRAMs.
 
-![Routed top of run clean-6](runs/top_route_clean6.png)
+![Routed top of run top-route-24](runs/top_route24.png)
 
 **Release 1.0** is commit 8e9b845, built by run release-1 with `make
 signoff` and `make handoff` from a clean checkout. The release notes are in
 `doc/release_notes.rst`. Since then the top's result collector and skid
-buffers changed (commits 46fff73 to ad04627, each with the report or review
-finding that calls for it), the spine's channels were widened, and the
-routed top is repaired in two rounds that route only the changed nets. The
-latest full runs are clean-7 (commit d793213, whose flow the current
-sources keep) with signoff-top-13, signoff-top-14 and checks-17, and the
-lane of clean-5 and clean-8, byte-identical to lane-route-4, with
-signoff-lane-11 and signoff-lane-12. The table below gives the latest
-figure of each target with its run.
+buffers changed (commits 46fff73 to ad04627), the spine's channels were
+widened, and the register port and the fill port were mended (commits
+8145310 and e33e70b). A register access in flight at `rst_n` is now
+performed after release and only then acknowledged, `rst_n` after
+`cfg_ack` neither repeats the access nor drops `cfg_ack`, and the fill
+counts hold for any number of quick context starts. Each mend has a bench
+test that failed before it (bench-4) and passes after it (bench-5). The
+latest runs are lane-route-5 with signoff-lane-13 and top-route-24, the
+first layout of the mended RTL, with signoff-top-15. The table below gives
+the latest figure of each target with its run.
 
-The design is **not signed off**. Both levels are routed to GDS and
-`signoff run` gives **SIGNOFF OPEN** at both, with the open items listed in
-`signoff/pending`:
+The design is **not signed off**. `signoff run` gives **SIGNOFF OPEN** on
+the lane, with the open items listed in `signoff/pending`:
 
-- `attn_lane`: 25 checks pass in signoff-lane-12, setup (+7.2 ps) and hold
+- `attn_lane`: 25 checks pass in signoff-lane-13, setup (+7.2 ps) and hold
   (+1.3 ps) among them. `equiv` and `rtl` stay open where sign-off meets
   the register copies that the flow adds after placement. Both are listed
-  as the tool's, and `checks/register_copies.tcl` stands in.
-- `attn_top`: 26 checks pass (signoff-top-14), DRC, LVS, static drop,
-  setup (+8.3 ps at SS), hold (+1.6 ps at FF) and data slew among them.
-  Open are the clock slew at TT (22 pins over 60 ps), `levels` (the lane is
-  OPEN) and the die area goal. These are unmet, not waived.
-- Own checks (checks-17): register fanout, register copies, SLVT share and
-  channels pass, and so do scan shift (scan-shift-7) and the four-state
-  reset (reset-x-7). The flat clock misses its cap, flat timing misses in
-  mode `func`, the top's own region is far under 53% utilization and one
-  lane score-path stage is under 60%.
+  as the tool's, on the one item of each check that fails, and
+  `checks/register_copies.tcl` stands in.
+- `attn_top`: top-route-24, the first layout of the mended RTL, is routed
+  to GDS and clean in detail through both repair rounds, with +4.8 ps of
+  setup at SS and +4.8 ps of hold at FF in the flow's final report. On
+  the flow's extraction at TT its flop clock pins reach 27.6 ps at most,
+  against the limit of 60 ps. Its sign-off run is signoff-top-15. Where the table below
+  names clean-7's runs (signoff-top-13 and 14, checks-17, handoff-15),
+  the figure belongs to the top of the RTL before the mends.
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -48,15 +48,15 @@ test, stated in its commit message.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | d793213 | signoff-top-13 |
-| Testbench | every result bit for bit | 13 of 13 sign-off bench runs pass; 27 of 27 runs at W = 4, 8, 16, also with the five design assertions, each of which stops its fault run | d793213, ebfe214 | signoff-top-13, bench-3 |
-| Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | d793213, acd2a2e | signoff-top-13, signoff-lane-11 |
-| Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 8e9b845 | release-1 (passed again in signoff-lane-7) |
-| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ad04627 | function-20 (passed again in signoff-top-11) |
-| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | b6c4b2f | signoff-lane-12 (clean-8, a clean clone; signoff-lane-11 on clean-5 the same) |
-| Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | ad04627 | signoff-lane-7 |
-| Lane DRC and LVS | clean | clean | ad04627 | signoff-lane-7 |
-| Lane power on the workload | none stated | 23.6 mW at TT | ad04627 | signoff-lane-7 |
+| Throughput at W = 8 | at least 900 scores per kcycle | 1000 | ce93b51 | function-21 |
+| Testbench | every result bit for bit | 14 of 14 sign-off bench items pass; 30 of 30 runs at W = 4, 8 and 16 (bench-5), each mend's test failing on the RTL before it (bench-4) | ce93b51 | function-21, bench-5 |
+| Coverage | 90% lines and branches | top 99.5% lines, 99.2% branches; lane 99.5%, 99.5% | ce93b51 | function-21, signoff-lane-13 |
+| Mutants, lane | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | ce93b51 | signoff-lane-13 |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | ce93b51 | function-21 |
+| Lane sign-off | SIGNOFF PASS | OPEN: 25 checks pass, `equiv` and `rtl` open only on the register copies (both listed as the tool's) | c2a6cb6, run at ce93b51 | signoff-lane-13 (lane-route-5, a new machine) |
+| Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | c2a6cb6 | signoff-lane-13 |
+| Lane DRC and LVS | clean | clean | c2a6cb6 | signoff-lane-13 |
+| Lane power on the workload | none stated | 23.6 mW at TT | c2a6cb6, run at ce93b51 | signoff-lane-13 |
 | Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | d793213 | checks-17 |
 | Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | 8e9b845 | release-1 |
 | Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; the clock slew at TT (22 pins), `levels` and the die area goal open | d793213, run at d6d5516 | signoff-top-14 (clean-7's top; signoff-top-13 FAIL before the clock slew was listed) |
@@ -69,7 +69,7 @@ test, stated in its commit message.
 | Flat insertion and skew | at most 595 ps, 100 ps | 530.0 to 609.7 ps at SS (79.7 ps skew, the cap missed by 14.7 ps), 339.5 to 418.4 ps at FF (78.8 ps) | d793213 | checks-17 |
 | Flat timing | no negative slack | func: -29.2 ps setup at SS (TNS -273.8 ps, lane_reset_leaf[0] into lane[7]'s scaler), hold met at every corner (+0.8 ps at FF); TT and shift meet | d793213 | checks-17 |
 | Lane cells | 30,000 planned | 66,542 at synthesis, W = 8 | ad04627 | lane-route-4 |
-| Top cells | 14,000 planned | 21,754 at synthesis | ad04627 | top-route-20 |
+| Top cells | 14,000 planned | 21,819 at synthesis | e33e70b | top-route-24 |
 | Lane die area | at most 17,000 um2 (goal of the freeze) | 16,251 um2 | ad04627 | signoff-lane-7 |
 | Top die area | at most 161,300 um2 (goal of the freeze) | 213,632 um2 (missed) | d793213 | signoff-top-13 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, 62.0% routed | ad04627 | checks-16 |
@@ -98,7 +98,7 @@ with NumPy, with ASAP7 from `$FLOW_HOME/platforms/asap7`.
 | `make place-lane` | lane synthesis, scan, floorplan, grid and placement |
 | `make place-top` | the same for the top, after the lane's views |
 | `make final-lane views-lane` | lane clock tree, routing, fill, GDS and its timing views, one corner a session |
-| `make final-top` | the top's clock tree, routing, two repair rounds on the routed database that route only the changed nets, fill and GDS |
+| `make final-top` | the top's clock tree, routing, two repair rounds on the routed database (the first routes the whole top again, the last only its changed nets), fill and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks below; release-1 ran `make -k -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` (`-k` runs past a failure, `--record` writes `runs/signoff.csv`) |
 | `checks/run_all.sh` | own report checks: utilization, channels, SLVT share, register fanout, flat clock tree, flat timing, score-path stages |
 | `checks/write_tables.py` | the stage table and the register fanout report in `doc/` from the logs of `checks/run_all.sh` |
@@ -124,43 +124,30 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- Top clock slew: 22 of 5,889 clock pins are over the 60 ps limit at TT
-  (worst 92.2 ps at u_key_feeder/lane_key_first[0], signoff-top-13 and 14).
-  Nineteen sit on four register leaves that the tree stage also hangs SRAM
-  clock pins on, each of which loads 25 fF, and three row stage registers
-  sit 100 um from their leaf buffer. One attempt (commit b6c4b2f) gave each
-  SRAM clock pin a BUFx8 and each slow flop a local buffer in the tree
-  stage. Its estimate read no flop clock pin over 40 ps at TT and its
-  detailed route was clean, but the first repair round then left 138 to
-  150 markers in the leaf bands and the tier channel that no retry moved,
-  with or without more padding on the new cells (trial-11, clean-8,
-  route-probe-1). It was reverted, and the item is listed in
-  `signoff/pending`. With the SRAM clock buffers alone and no local
-  buffers on slow flops, the first repair round routed clean (trial-12), so
-  the eight local buffers on the key feeder's and row stage's registers
-  stopped the route. That top routed clean through both rounds, and on the
-  flow's extraction at TT only 3 flop clock pins stayed over 60 ps, two
-  row stage registers (88.5 ps at most) and one key feeder register
-  (60.2 ps). It is not signed off, and the change is not in the current
-  sources yet.
-- Flat insertion (checks-17): the skew meets at both corners (79.7 ps at SS,
-  78.8 ps at FF, against 134.5 ps and 103.6 ps in checks-16), but the
-  latest sink at SS comes at 609.7 ps against the 595 ps cap. Balancing on
-  the extracted clock in the repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
-- The top's repair rounds now route on a clean clone (clean-6, clean-7)
-  after the spine's tier channel and leaf bands were widened, at the cost of
-  a die 16 um taller. The route retries in `flow/route_retry.tcl` did not
-  clear the markers of the narrower spine (clean-5, density-trial-1 to 3).
-- Flat timing (checks-17): mode `func` misses setup at SS by 29.2 ps (from
-  lane_reset_leaf[0] into lane[7]'s scaler); hold meets at every corner and
-  TT and mode `shift` meet. Sign-off times the top with the lane's views and
-  meets.
+- Top sign-off of the mended RTL: signoff-top-15 on top-route-24. The clock
+  slew row of `signoff/pending` is taken out, since each SRAM clock pin now
+  has a buffer of its own and top-route-24's flop clock pins reach 27.6 ps
+  at TT on the flow's extraction. The clean-7 top that signoff-top-14
+  judged (22 flop clock pins over 60 ps) was built from the RTL before the
+  mends.
+- The first repair round routes the whole top again. Routed only on its
+  changed nets, it left 120 markers on top-route-24 that no retry cleared,
+  also with the new cells at the markers moved (fix-probe-2 and 3). The
+  last round still routes only its changed nets, since a new route of the
+  whole top undid its repair (-18.7 ps setup, -8.0 ps hold).
+- Flat insertion (checks-17, clean-7): the skew meets at both corners
+  (79.7 ps at SS, 78.8 ps at FF), but the latest sink at SS comes at
+  609.7 ps against the 595 ps cap. Balancing on the extracted clock in the
+  repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
+- Flat timing (checks-17, clean-7): mode `func` misses setup at SS by
+  29.2 ps (from lane_reset_leaf[0] into lane[7]'s scaler); hold meets at
+  every corner and TT and mode `shift` meet. Sign-off times the top with
+  the lane's views and meets.
 - Register copies: `flow/duplicate.tcl` takes every register of the lanes
   and feeders to at most 24 loads, but sign-off's `equiv` left one of the
   lane's 390 copies without a partner and its random `rtl` compare starts
-  copies from states of their own. Both are listed as the tool's (tried
-  again with signoff 1.6d in signoff-lane-6, release-1, signoff-lane-7 and
-  signoff-lane-11), and
+  copies from states of their own. Both are listed as the tool's, on the
+  items `equiv:registers` and `rtl:random`, and
   `checks/register_copies.tcl` stands in. The top's `levels` waits on the
   lane.
 - The lane's score-path table fails on softmax_hold at 53.4% of the period.
@@ -174,13 +161,3 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 - The SRAM macros have only a typical timing view, so every figure that
   involves them is an estimate with the 10% derate.
 - The remaining items are listed in `signoff/pending`.
-
-The top built by `make final-top` on a clean clone (clean-7, commit
-d793213, whose flow the current sources keep) routes clean through both
-repair rounds and meets setup by 8.3 ps at SS and hold by 1.6 ps at FF in
-sign-off (signoff-top-13, and signoff-top-14 with the clock slew listed).
-The own checks on it (checks-17) pass channels, SLVT share, register
-fanout and register copies, and miss utilization, score path, the flat
-clock cap and flat setup as listed above. The lane of clean-8 is
-byte-identical to lane-route-4, and its sign-off (signoff-lane-12) is OPEN
-only on the two tool rows.

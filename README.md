@@ -24,21 +24,25 @@ latest runs are lane-route-5 with signoff-lane-13 and top-route-24, the
 first layout of the mended RTL, with signoff-top-15. The table below gives
 the latest figure of each target with its run.
 
-The design is **not signed off**. `signoff run` gives **SIGNOFF OPEN** on
-the lane, with the open items listed in `signoff/pending`:
+The design is **not signed off**. Both levels are routed to GDS and
+`signoff run` gives **SIGNOFF OPEN** at both, with the open items listed in
+`signoff/pending`:
 
 - `attn_lane`: 25 checks pass in signoff-lane-13, setup (+7.2 ps) and hold
   (+1.3 ps) among them. `equiv` and `rtl` stay open where sign-off meets
   the register copies that the flow adds after placement. Both are listed
   as the tool's, on the one item of each check that fails, and
   `checks/register_copies.tcl` stands in.
-- `attn_top`: top-route-24, the first layout of the mended RTL, is routed
-  to GDS and clean in detail through both repair rounds, with +4.8 ps of
-  setup at SS and +4.8 ps of hold at FF in the flow's final report. On
-  the flow's extraction at TT its flop clock pins reach 27.6 ps at most,
-  against the limit of 60 ps. Its sign-off run is signoff-top-15. Where the table below
-  names clean-7's runs (signoff-top-13 and 14, checks-17, handoff-15),
-  the figure belongs to the top of the RTL before the mends.
+- `attn_top`: 27 checks pass in signoff-top-15 on top-route-24, the first
+  layout of the mended RTL, DRC, LVS, static drop, setup (+4.4 ps at SS),
+  hold (+0.9 ps), data slew and clock slew (27.6 ps at most at TT against
+  60 ps) among them. Open are `levels` (the lane is OPEN) and the die area
+  goal. These are unmet, not waived.
+- Own checks (checks-18): register fanout, register copies, SLVT share and
+  channels pass, and so do scan shift (scan-shift-8) and the four-state
+  reset (reset-x-8). The flat clock misses its cap by 0.1 ps, flat timing
+  misses in mode `func`, the top's own region is far under 53%
+  utilization and one lane score-path stage is under 60%.
 
 The RTL is frozen at commit ca7d63e (`doc/floorplan.rst`, RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -57,29 +61,29 @@ test, stated in its commit message.
 | Lane setup and hold at SS and FF | no negative slack | +7.2 ps setup, +1.3 ps hold | c2a6cb6 | signoff-lane-13 |
 | Lane DRC and LVS | clean | clean | c2a6cb6 | signoff-lane-13 |
 | Lane power on the workload | none stated | 23.6 mW at TT | c2a6cb6, run at ce93b51 | signoff-lane-13 |
-| Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | d793213 | checks-17 |
+| Lane score path stages | 60 to 100% of the period | softmax_hold at 53.4% (missed), the others 61.6% to 99.4% | c2a6cb6 | checks-18 |
 | Lane insertion delay | at most 595 ps | 219.0 to 260.0 ps at SS, 41.0 ps skew (lane alone) | 8e9b845 | release-1 |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; the clock slew at TT (22 pins), `levels` and the die area goal open | d793213, run at d6d5516 | signoff-top-14 (clean-7's top; signoff-top-13 FAIL before the clock slew was listed) |
-| Top setup and hold at SS and FF | no negative slack | +8.3 ps setup at SS, +1.6 ps hold at FF (met) | d793213 | signoff-top-13 |
-| Top slew | 320 ps data, 60 ps clock at TT | data pins met; 22 of 5,889 clock pins over 60 ps at TT, worst 92.2 ps (missed; one attempt reverted, trial-11 and clean-8) | d793213 | signoff-top-14 |
-| Top DRC and LVS | clean | clean (211,000 markers in rules that stock blocks break) | d793213 | signoff-top-13 |
-| Top static drop | at most 2.5% | 2.16% on VDD, 1.66% on VSS, each lane at its run's power | d793213 | signoff-top-13 |
-| Top power on the workload | none stated | 306.8 mW at TT | d793213 | signoff-top-13 |
-| Top global routing | no overflow | 0 | dc536df | clean-6 |
-| Flat insertion and skew | at most 595 ps, 100 ps | 530.0 to 609.7 ps at SS (79.7 ps skew, the cap missed by 14.7 ps), 339.5 to 418.4 ps at FF (78.8 ps) | d793213 | checks-17 |
-| Flat timing | no negative slack | func: -29.2 ps setup at SS (TNS -273.8 ps, lane_reset_leaf[0] into lane[7]'s scaler), hold met at every corner (+0.8 ps at FF); TT and shift meet | d793213 | checks-17 |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 checks pass; `levels` and the die area goal open | e33e70b, run at 4e6c1b3 | signoff-top-15 (top-route-24) |
+| Top setup and hold at SS and FF | no negative slack | +4.4 ps setup at SS, +0.9 ps hold (the run's figure; +5.0 ps on the worst register pair at FF) | e33e70b | signoff-top-15 |
+| Top slew | 320 ps data, 60 ps clock at TT | data pins met (299.9 ps at most at TT); clock pins 27.6 ps at most at TT, 0 of 5,894 over | e33e70b | signoff-top-15 |
+| Top DRC and LVS | clean | clean | e33e70b | signoff-top-15 |
+| Top static drop | at most 2.5% | 2.04% on VDD, 1.63% on VSS, each lane at its run's power | e33e70b | signoff-top-15 |
+| Top power on the workload | none stated | 307.1 mW at TT | e33e70b | signoff-top-15 |
+| Top global routing | no overflow | 0 | e33e70b | top-route-24 |
+| Flat insertion and skew | at most 595 ps, 100 ps | 498.8 to 595.1 ps at SS (96.3 ps skew, the cap missed by 0.1 ps), 318.4 to 403.2 ps at FF (84.8 ps) | e33e70b | checks-18 |
+| Flat timing | no negative slack | func: -27.6 ps setup at SS (TNS -858.1 ps, scan_in[44] into lane[6]'s scan input), -0.8 ps hold at FF (lane_key_index[91] into lane[5]); TT and shift meet | e33e70b | checks-18 |
 | Lane cells | 30,000 planned | 66,542 at synthesis, W = 8 | ad04627 | lane-route-4 |
 | Top cells | 14,000 planned | 21,819 at synthesis | e33e70b | top-route-24 |
 | Lane die area | at most 17,000 um2 (goal of the freeze) | 16,251 um2 | ad04627 | signoff-lane-7 |
-| Top die area | at most 161,300 um2 (goal of the freeze) | 213,632 um2 (missed) | d793213 | signoff-top-13 |
+| Top die area | at most 161,300 um2 (goal of the freeze) | 213,632 um2 (missed) | e33e70b | signoff-top-15 |
 | Lane utilization | 58% on the placed lane | 58.5% placed, 62.0% routed | ad04627 | checks-16 |
-| Top utilization (own region) | 53% on the placed top | 20.2% placed, 22.1% routed (missed) | d793213 | checks-17 |
-| Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | d793213 | scan-shift-7 |
-| Reset | no unknown control output after reset | passes at RTL and gate level | d793213 | reset-x-7 |
+| Top utilization (own region) | 53% on the placed top | 20.1% placed, 22.5% routed (missed) | e33e70b | checks-18 |
+| Scan chains | at most about 1,500 flops | lane: 7 chains of 1,448; top: 64 chains; all shift | c2a6cb6, e33e70b | scan-shift-8 |
+| Reset | no unknown control output after reset | passes at RTL and gate level | c2a6cb6, e33e70b | reset-x-8 |
 | Top aspect ratio | at most 1.3 | 1.08 (480.1 x 445.0 um die) | dc536df | clean-6 |
-| SLVT share | at most 28% | 0% at both levels | d793213 | checks-17 |
-| Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | d793213 | checks-17 |
-| Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | d793213 | handoff-15 (clean-7) |
+| SLVT share | at most 28% | 0% at both levels | e33e70b | checks-18 |
+| Register fanout | at most 24 loads | 0 registers over 24 (copies after global placement) | e33e70b | checks-18 |
+| Hand-off views | read back within 2 ps of the block's timing | 20 of 20 parts pass, largest difference 0.001 ps; each of five faults fails the check | e33e70b | handoff-16 (top-route-24) |
 
 Each figure names the commit whose sources made it and its run in
 `runs/runs.rst`.
@@ -124,25 +128,23 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 
 ## What is open
 
-- Top sign-off of the mended RTL: signoff-top-15 on top-route-24. The clock
-  slew row of `signoff/pending` is taken out, since each SRAM clock pin now
-  has a buffer of its own and top-route-24's flop clock pins reach 27.6 ps
-  at TT on the flow's extraction. The clean-7 top that signoff-top-14
-  judged (22 flop clock pins over 60 ps) was built from the RTL before the
-  mends.
+- The top's clock slew at TT now meets (27.6 ps at most in signoff-top-15),
+  since each SRAM clock pin has a buffer of its own. The clean-7 top that
+  signoff-top-14 judged, from the RTL before the mends, had 22 flop clock
+  pins over 60 ps.
 - The first repair round routes the whole top again. Routed only on its
   changed nets, it left 120 markers on top-route-24 that no retry cleared,
   also with the new cells at the markers moved (fix-probe-2 and 3). The
   last round still routes only its changed nets, since a new route of the
   whole top undid its repair (-18.7 ps setup, -8.0 ps hold).
-- Flat insertion (checks-17, clean-7): the skew meets at both corners
-  (79.7 ps at SS, 78.8 ps at FF), but the latest sink at SS comes at
-  609.7 ps against the 595 ps cap. Balancing on the extracted clock in the
-  repair rounds (`ECO_BALANCE_CLOCK=1`) stays off.
-- Flat timing (checks-17, clean-7): mode `func` misses setup at SS by
-  29.2 ps (from lane_reset_leaf[0] into lane[7]'s scaler); hold meets at
-  every corner and TT and mode `shift` meet. Sign-off times the top with
-  the lane's views and meets.
+- Flat insertion (checks-18): the skew meets at both corners (96.3 ps at
+  SS, 84.8 ps at FF), but the latest sink at SS comes at 595.1 ps against
+  the 595 ps cap. Balancing on the extracted clock in the repair rounds
+  (`ECO_BALANCE_CLOCK=1`) stays off.
+- Flat timing (checks-18): mode `func` misses setup at SS by 27.6 ps
+  (scan_in[44] into a lane's scan input, on the scan ports' budget) and
+  hold at FF by 0.8 ps (lane_key_index[91] into lane[5]); TT and mode
+  `shift` meet. Sign-off times the top with the lane's views and meets.
 - Register copies: `flow/duplicate.tcl` takes every register of the lanes
   and feeders to at most 24 loads, but sign-off's `equiv` left one of the
   lane's 390 copies without a partner and its random `rtl` compare starts
@@ -151,8 +153,8 @@ Build output goes to `build/`, which you can make a link to a cache folder.
   `checks/register_copies.tcl` stands in. The top's `levels` waits on the
   lane.
 - The lane's score-path table fails on softmax_hold at 53.4% of the period.
-- The top's own region is at 20.2% utilization on the placed top against
-  53% (checks-17), and its die at 213,632 um2 against the 161,300 um2 goal. The
+- The top's own region is at 20.1% utilization on the placed top against
+  53% (checks-18), and its die at 213,632 um2 against the 161,300 um2 goal. The
   floorplan budget in `doc/floorplan.rst` shows that no lever within the
   outline limits reaches 53% (best 38.3%).
 - The lane's exponentials are still nine side by side. A four-wide trial

@@ -27,7 +27,7 @@ CORNERS ?= SS FF
 # Routed database of each level that the final stage takes: the detailed
 # route, or the last repair on it
 LANE_ROUTED ?= 8_droute
-TOP_ROUTED ?= 8_2_fix
+TOP_ROUTED ?= 8_3_hold
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM := offscreen
@@ -284,6 +284,18 @@ $(TOP)/8_1_fix.spef: $(TOP)/8_1_fix.odb flow/extract.tcl
 
 $(TOP)/8_2_fix.odb: $(TOP)/8_1_fix.odb $(TOP)/8_1_fix.spef $(TOP)/eco_balance.txt $(LANE_WINDOW) flow/eco_fix.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/net_split.tcl flow/route_retry.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),8_2_fix,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" ECO_INPUT=8_1_fix ECO_OUTPUT=8_2_fix ECO_KEEP_BUFFERS=1 ECO_BALANCE_CLOCK=$(ECO_BALANCE_CLOCK) $(OPENROAD) flow/eco_fix.tcl)
+
+$(TOP)/8_2_fix.spef: $(TOP)/8_2_fix.odb flow/extract.tcl
+	$(call stage,$(TOP),8_2_extract,LANE_DIR=$(LANE) EXTRACT_STAGE=8_2_fix $(OPENROAD) flow/extract.tcl)
+
+# Flat hold repair: the last round's top linked flat with the final lane at
+# FF, and a delay cell at the lane pin of each path from the top into a
+# lane with under 5 ps of hold slack. The lane's view hides these paths.
+$(TOP)/8_3_flat.txt: $(TOP)/8_2_fix.odb $(TOP)/8_2_fix.spef $(LANE)/final.odb flow/flat_hold.sh flow/flat_hold.tcl flow/write_netlist.tcl flow/sdc/attn_top.func.sdc flow/sdc/attn_top.shift.sdc
+	$(call stage,$(TOP),8_3_flat,LANE_DIR=$(LANE) HOLD_INPUT=8_2_fix bash flow/flat_hold.sh)
+
+$(TOP)/8_3_hold.odb: $(TOP)/8_2_fix.odb $(TOP)/8_2_fix.spef $(TOP)/8_3_flat.txt flow/hold_fix.tcl flow/route_retry.tcl flow/tree_constraints.tcl flow/libraries.tcl flow/attn_top.settings.tcl
+	$(call stage,$(TOP),8_3_hold,LANE_DIR=$(LANE) CORNERS="$(CORNERS)" HOLD_INPUT=8_2_fix $(OPENROAD) flow/hold_fix.tcl)
 
 $(TOP)/final.odb: $(TOP)/$(TOP_ROUTED).odb flow/final.tcl flow/tree_constraints.tcl flow/libraries.tcl flow/attn_top.settings.tcl
 	$(call stage,$(TOP),9_final,LANE_DIR=$(LANE) ROUTED=$(TOP_ROUTED) CORNERS="$(CORNERS)" $(OPENROAD) flow/final.tcl)

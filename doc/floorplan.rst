@@ -585,8 +585,9 @@ Closing the routed top
 
 The top is repaired on its extracted wires after detailed routing, since
 each routing takes a few nets the long way round. Two rounds of the same
-stage run, each from the database and extraction of the one before, and
-the final stage takes the second.
+stage run, each from the database and extraction of the one before. A
+flat hold repair follows on the second round's database, and the final
+stage takes its result.
 
 ============  =====================  ==========================================
 Stage         Script                 What it does
@@ -604,9 +605,18 @@ Stage         Script                 What it does
                                      and extraction, for what remains,
                                      keeping every buffer, then only the
                                      changed nets routed
+8_3_flat      ``flat_hold.sh``       the second round's netlist and
+                                     extraction linked flat with the final
+                                     lane at FF, in modes func and shift,
+                                     listing each hold path from the top
+                                     into a lane under 5 ps
+8_3_hold      ``hold_fix.tcl``       a BUFx2 delay cell at the lane pin of
+                                     each listed path, then only the changed
+                                     nets routed
 ============  =====================  ==========================================
 
-``TOP_ROUTED=8_1_fix`` makes the final stage take the first round instead.
+``TOP_ROUTED=8_2_fix`` or ``8_1_fix`` makes the final stage take an
+earlier round instead.
 The first round removes every wire and guide and routes the whole top
 again, globally and in detail. Routed only on its changed nets, in the
 global router's incremental mode, the first round of top-route-24 left 120
@@ -735,6 +745,26 @@ than the east half. The placement density is 0.50 instead of 0.62, since
 the value feeder's registers gathered at the mouths of the pair channels
 at the placer's target. On density-trial-1's placement the fullest 10 um
 square of the spine held 52.1% cells against 64.2% on clean-1's.
+
+Flat hold repair
+----------------
+
+The top times each lane through its Liberty view, which gives each lane
+input one hold check against one clock latency. Linked flat, each lane
+register has its own place in the lane's tree, and a path from an early
+top register into a late lane register can miss hold at FF where the view
+meets it. ``checks/flat_timing.tcl`` measures such paths at sign-off.
+
+Stage 8_3_flat writes the second round's netlist and times it flat with
+the final lane's netlist, both with their extraction, at FF in each mode,
+with the sign-off SDCs. It lists each hold path under 5 ps whose first
+cell in a lane follows a driver in the top. Stage 8_3_hold puts one BUFx2
+(RVT, about 12 ps at FF) at the lane pin of each listed path, one more for
+each further 8 ps that the path lacks, skipping any pin whose setup slack
+on the lane's view at SS is under 40 ps plus three times that delay. The
+new cells are legalized with a free site on either side, and only the
+changed nets are routed again. ``reports/hold_fix.txt`` lists each lane
+pin with its flat hold slack, its setup slack and the cells it got.
 
 You find each stage's log in ``build/attn_top/logs/`` and its reports
 in ``build/attn_top/reports/``. Earlier runs used up to twelve repair and

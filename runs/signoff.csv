@@ -15,7 +15,7 @@ attn_lane,timed_endpoints,40818
 attn_lane,wire_length_um,285263
 attn_top,bench_cycles,24576
 attn_top,bench_scores_per_kcycle,1000
-attn_top,cell_area_um2,5968.79
+attn_top,cell_area_um2,5969.52
 attn_top,core_area_um2,209654
 attn_top,die_area_um2,213632
 attn_top,excepted_endpoints,336
@@ -27,4 +27,4 @@ attn_top,power_mw,307.107
 attn_top,setup_slack_ns,0.004377
 attn_top,synth_cells,21819
 attn_top,timed_endpoints,32256
-attn_top,wire_length_um,938892
+attn_top,wire_length_um,938905
